@@ -1,0 +1,281 @@
+=============================
+toliara-pbs interface
+=============================
+
+This is what is seen at the ports and registers of ``pbs_core``, fully enough to verify the
+block from. The function and the arithmetic are in *toliara-pbs specification*. All ports except
+the APB ports and ``apb_presetn`` are on ``core_clk``; a transfer on a valid/ready or credit
+interface happens on a rising edge of ``core_clk``.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port
+     - direction
+     - meaning
+   * - west
+     - ``in_valid``, ``in_ready``
+     - in, out
+     - a word moves when both are 1
+   * - west
+     - ``in_data[127:0]``
+     - in
+     - accumulator or mask word
+   * - west
+     - ``in_first``
+     - in
+     - word 0 of accumulator 0 of a batch
+   * - west
+     - ``in_count[1:0]``
+     - in
+     - ciphertexts in the batch minus one, read with ``in_first``
+   * - east
+     - ``out_valid``, ``out_ready``
+     - out, in
+     - a word moves when both are 1
+   * - east
+     - ``out_data[127:0]``, ``out_first``
+     - out
+     - accumulator word; ``out_first`` marks word 0 of each accumulator
+   * - north
+     - ``key_valid``, ``key_data[127:0]``
+     - in
+     - one key word, sent only against a credit
+   * - north
+     - ``key_first``, ``key_index[9:0]``
+     - in
+     - word 0 of a GGSW and its index (0 to 629), read with ``key_first``
+   * - north
+     - ``key_credit``
+     - out
+     - a one-cycle pulse grants one key word
+   * - north
+     - ``key_sender_up``, ``key_receiver_up``
+     - in, out
+     - each side is out of reset
+   * - south
+     - ``apb_pclk``, ``apb_presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
+       ``apb_pslverr``
+     -
+     - APB slave (AMBA APB3 protocol)
+   * - south
+     - ``core_clk``, ``core_rst_n``
+     - in
+     - core clock and reset (active low)
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, in, in, out
+     - scan; 0 in functional mode. ``scan_out`` reads 0 until the chains are stitched
+
+West stream
+===========
+
+A batch of n ciphertexts (n = ``in_count`` + 1 on the word with ``in_first``) and S steps (the
+``STEPS`` value in force when that word is accepted) is sent in this order, without gaps in the
+order (gaps in time are free):
+
+1. for q = 0 to n - 1: accumulator q (512 words, A words 0 to 255 then B words 0 to 255), then
+   mask word 0 of ciphertext q;
+2. for w = 1 to W - 1, and within each w for q = 0 to n - 1: mask word w of ciphertext q,
+
+where W = ceil(S / 8). ``in_first`` is 1 on word 0 of accumulator 0 and 0 on every other word.
+Mask word w holds the mask values of steps 8w to 8w + 7 in its 16-bit fields, step 8w + f in bits
+[16f + 10 : 16f]; bits [16f + 15 : 16f + 11] are ignored, as are fields past step S - 1.
+
+Accumulator q is accepted only after the previous batch's ciphertext q has left by the east port
+(``in_ready`` stays 0 until then). A mask word is accepted when its ciphertext holds fewer than two
+unused mask words. The first word of a batch is accepted only after the previous batch has
+finished its last rotation. Every word that a running slot needs stands earlier in the stream than
+any word that waits for that slot, so the stream cannot deadlock.
+
+``in_first`` on any word other than the first of a batch is ignored. After a core reset the west
+port accepts and drops every word up to the first one with ``in_first``.
+
+East stream
+===========
+
+Each finished ciphertext leaves as 512 words in the order of the west stream's accumulator (A then
+B), with ``out_first`` on word 0. Ciphertexts leave in the order in which they finish, which is
+slot order 0 to n - 1. ``out_valid`` and ``out_data`` hold until the word moves.
+
+Key stream
+==========
+
+A GGSW is 1,024 words, row r (0 to 3) in words 256 r to 256 r + 255, and word 256 r + p holds the
+entries of output position p:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - entry
+   * - [15:0], [31:16]
+     - lane 0, column 0: real, imaginary
+   * - [47:32], [63:48]
+     - lane 0, column 1
+   * - [79:64], [95:80]
+     - lane 1, column 0
+   * - [111:96], [127:112]
+     - lane 1, column 1
+
+Row r pairs with digit polynomial r (A level 1, B level 1, A level 2, B level 2). ``key_first`` is
+1 on word 0 of each GGSW, with ``key_index`` its index i (BK_i); the network sends BK_0 to BK_{S-1}
+cyclically.
+
+Credits
+-------
+
+The core has 2,048 words of key buffer in two halves. It grants one credit for each word of a free
+half, as single-cycle pulses on ``key_credit``, up to one GGSW ahead of the rotation in progress.
+The sender sends one word for each credit it holds. A word that arrives without a credit is
+dropped.
+
+The core loads GGSWs in index order: BK_0 after a reset, then BK_1 and so on, and BK_0 after
+BK_{S-1}. A GGSW is written into a half only from its word 0 (``key_first`` with the index that
+the core needs next). Every other word is dropped, and the core grants a new credit for each
+dropped word, so that the sender can go on to the GGSW that the core needs.
+
+``key_receiver_up`` is 1 while the core is out of reset. While ``key_sender_up`` is 0 the core
+grants no credit, forgets the credits it has granted, abandons a half that is partly written and
+drops every word; the GGSW it needs next is unchanged. The sender is expected to forget its credits
+while ``key_receiver_up`` is 0.
+
+APB registers
+=============
+
+Addresses are byte offsets; only aligned 32-bit accesses are defined. An access to an address not
+listed, a write to a read-only register, or a read of a write-only one completes with
+``apb_pslverr`` = 1 and changes nothing. ``apb_pready`` may be 0 for several cycles while a
+register in the ``core_clk`` domain is reached. An access to a ``core_clk`` register while the
+core is in reset completes with ``apb_pslverr`` = 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``ENABLE``: slots may start
+   * - 0x004
+     - ``STEPS``
+     - RW
+     - 630
+     - [9:0] steps per batch, 1 to 630; a write of another value completes with ``apb_pslverr``
+       and changes nothing
+   * - 0x008
+     - ``STATUS``
+     - RO, core
+     -
+     - [0] ``BUSY`` (a ciphertext is loaded or a step is in flight), [7:4] loaded ciphertexts,
+       [9:8] key halves complete, [31:16] batches finished, modulo 2^16
+   * - 0x00C
+     - ``ROTATION``
+     - RO, core
+     -
+     - [9:0] rotation of the batch in progress
+   * - 0x010
+     - ``PRODUCT_CYCLES``
+     - RO, core
+     - 0
+     - [31:0] cycles between the starts of the last two forward slots
+   * - 0x014
+     - ``STEP_LATENCY_MAX``
+     - RO, core
+     - 0
+     - [31:0] longest step latency seen, from the first accumulator read of a step to its last
+       write-back
+   * - 0x018
+     - ``PERF_CLEAR``
+     - WO, core
+     -
+     - writing 1 to [0] clears ``STEP_LATENCY_MAX`` and ``PRODUCT_CYCLES``
+   * - 0x020
+     - ``TABLE_INDEX``
+     - RW
+     - 0
+     - [7:0] entry, [8] table (0 ``TW``, 1 ``TD``)
+   * - 0x024
+     - ``TABLE_RE``
+     - RW
+     - 0
+     - [31:0] real part of the next entry
+   * - 0x028
+     - ``TABLE_IM``
+     - WO, core
+     -
+     - a write sets the imaginary part, writes the entry (``TABLE_RE``, this value) at
+       ``TABLE_INDEX``, and then adds 1 to ``TABLE_INDEX[7:0]`` (modulo 256)
+   * - 0x030
+     - ``ID``
+     - RO
+     - 0x7BC50002
+     - [3:0] ``LANES``, [31:4] fixed
+
+A write to ``TABLE_IM`` while ``CTRL.ENABLE`` is 1 or ``STATUS.BUSY`` is 1 completes with
+``apb_pslverr`` and writes nothing, since both tables are read in every slot. ``CTRL`` and
+``STEPS`` are copied to the core after each write to either. A change of ``STEPS`` takes effect
+at the next batch; clearing ``ENABLE`` lets running slots finish and starts no new one.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``core_rst_n`` low
+     - 8 cycles of ``core_clk``
+     - empties the engine, the FIFOs, the credit state and the key buffer's contents as seen
+       (both halves empty), drops every loaded ciphertext, clears ``STATUS``, ``ROTATION`` and the
+       performance counters. The APB registers keep their values and are copied to the core again
+       when the reset ends. The tables keep their contents.
+   * - ``apb_presetn`` low
+     - 4 cycles of ``apb_pclk``
+     - restores the APB registers to their reset values without copying them to the core, so a
+       running batch goes on. An APB access in progress is dropped.
+
+Both resets take effect two cycles of their own clock after the pin falls and end two cycles after
+it rises. From the cycle in which the core reset takes effect until the cycle after it ends,
+``in_ready``, ``out_valid`` and ``key_credit`` are 0, ``key_receiver_up`` is 0, and no transfer is
+accepted. The clock of each domain must run during its reset. The minimum lengths cover the two
+synchronizer cycles, the clock gates' latch cycle and the handshake between the clocks.
+
+Order where requests meet
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two streams want one accumulator bank
+     - the stream with fewer words queued wins, the unrotated one on a tie; no slot cycle is lost
+       for any mask value
+   * - write-back and the ports on one bank
+     - never at once: a bank pair belongs to one owner at a time (decomposer during the forward,
+       write-back during the inverse, then east port, then west port)
+   * - forward twist and untwist on ``TW``
+     - forward on even cycles, untwist on odd cycles of the frame grid
+   * - APB table write while the engine runs
+     - refused with ``apb_pslverr``, table unchanged
+   * - APB write to ``CTRL`` or ``STEPS`` during a batch
+     - ``ENABLE`` acts at the next slot boundary; ``STEPS`` at the next batch
+   * - key word during a core reset
+     - dropped; it used a credit that the reset has cancelled
+   * - key word arriving while ``key_sender_up`` is 0
+     - dropped
+   * - credit return across a reset of either side
+     - credits are not returned; both sides forget them and the core grants afresh

@@ -1,0 +1,423 @@
+==========================
+toliara-pbs specification
+==========================
+
+toliara-pbs is the blind rotation core of a TFHE bootstrapping accelerator. It takes the GLWE
+accumulators and LWE masks of up to four ciphertexts from the key-switch block, runs one external
+product per mask value on each of them with a bootstrapping key that streams in from the key
+broadcast network, and sends the rotated accumulators to sample extraction. The parameters are
+N = 1024, k = 1, a 32-bit torus, 630 steps and an approximate gadget of two signed base-256
+digits taken from the top 16 bits of each coefficient. The block is closed flat on ASAP7 at
+1.35 GHz (SS, 0.63 V, 100 C), and the die carries 32 copies.
+
+What is seen at the ports and registers is specified in the interface description (see
+*toliara-pbs interface*). This document gives the function, the arithmetic to the bit, the work
+schedule, the units and memories, and the clocking.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+   * - ring degree N
+     - 1024 (polynomials A and B of one GLWE accumulator, k = 1)
+   * - steps per batch S
+     - 630 by default, 1 to 630 by the ``STEPS`` register
+   * - ciphertexts per batch n
+     - 1 to 4, given with the first word of a batch
+   * - torus
+     - 32-bit integers modulo 2^32
+   * - gadget
+     - two levels, base 256, from the top 16 bits
+   * - ``LANES``
+     - transform lanes; 2 (the only value built, see *Size parameter*)
+   * - clock
+     - ``core_clk`` 740.7 ps; ``apb_pclk`` 10 ns, asynchronous to it
+
+Function
+========
+
+For each ciphertext, with accumulator ACC = (A, B) and mask values a_0 .. a_{S-1} (each in
+[0, 2048)), step i computes
+
+    ACC <- ACC + BK_i [x] (X^{a_i} * ACC - ACC)
+
+in the ring Z_{2^32}[X] / (X^1024 + 1), where [x] is the external product with the GGSW BK_i,
+done with the approximate decomposition and the fixed-point transform below. X^a * P has
+coefficient j equal to P_{j-a}, and a coefficient index below zero wraps by 1024 with a change of
+sign (twice for a >= 1024 where needed). The result after S steps leaves by the east port.
+
+The external product of a GLWE (A, B) with a GGSW of four rows is
+
+    (A', B') = sum over rows r of  D_r (x) (K_{r,0}, K_{r,1})
+
+where D_0, D_1, D_2, D_3 are the digit polynomials of the decomposed difference (A level 1,
+B level 1, A level 2, B level 2; level 1 is the more significant digit) and K_{r,c} are the
+key's polynomials of row r, column c (column 0 adds into A, column 1 into B). The products are
+negacyclic and are computed in the transform domain.
+
+Data layout
+===========
+
+A 128-bit accumulator word holds four coefficients of one polynomial: word m (0 to 255) holds
+coefficients m, m + 256, m + 512 and m + 768 in bits [31:0], [63:32], [95:64] and [127:96]. A
+ciphertext is 512 words, polynomial A in words 0 to 255 and B in words 256 to 511 (word 256 + m
+holds coefficients m, m + 256, m + 512, m + 768 of B).
+
+The transform works on 512 complex samples per polynomial. Sample n (0 to 511) of polynomial P
+is P_n + i * P_{n+512}, so word m carries samples m (coefficient positions 0 and 2) and m + 256
+(positions 1 and 3). In each cycle of a frame, lane 0 carries sample m and lane 1 carries sample
+m + 256.
+
+Rotated read
+------------
+
+The rotated stream delivers, for output word m and position p, the coefficient with index
+s = m + 256 p - a of the source polynomial, negated once for every 1024 added to bring s into
+[0, 1024). With a = 256 u + v (v < 256), output word m reads source word (m - v) mod 256 and
+takes its positions turned by u (plus one more where m < v), with the wrapped ones negated.
+
+Arithmetic
+==========
+
+All values are two's-complement integers. ``>>`` is an arithmetic right shift (rounding toward
+minus infinity), ``wrap32`` takes an integer modulo 2^32 into [-2^31, 2^31), and intermediate
+products and sums are exact. A complex value is a pair (re, im) of signed 32-bit integers.
+
+Constants
+---------
+
+Q1.30 means an integer equal to round(x * 2^30), where round(y) = floor(y + 0.5) and x is
+computed in IEEE double precision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+   * - ``Z1``
+     - Q1.30 of (cos(pi/1024), sin(pi/1024))
+   * - ``Z256``
+     - Q1.30 of (cos(pi/4), sin(pi/4))
+   * - ``R[e]``, e = 0..255
+     - Q1.30 of (cos(2 pi e / 256), -sin(2 pi e / 256)), the transform's internal twiddles
+   * - twist table ``TW[m]``, m = 0..255
+     - Q1.30 of (cos(pi m / 1024), sin(pi m / 1024)), loaded over APB
+   * - twiddle table ``TD[m]``, m = 0..255
+     - Q1.30 of (cos(2 pi m / 512), -sin(2 pi m / 512)), loaded over APB
+
+``R`` is built into the transform. ``TW`` and ``TD`` are loaded by software before the first
+batch; the function below is defined for whatever they hold, and the values above are the ones
+that give the negacyclic product. Only the even entries of ``TW`` are read.
+
+Operations
+----------
+
+``cmul(x, w)`` = ( wrap32((x.re*w.re - x.im*w.im + 2^29) >> 30),
+wrap32((x.re*w.im + x.im*w.re + 2^29) >> 30) ) for a Q1.30 factor w.
+
+``conj(w)`` = (w.re, -w.im).
+
+``half(s)`` = (s + 1) >> 1 on the exact sum s, which fits 32 bits.
+
+Decomposition
+-------------
+
+For each coefficient the difference t = wrap32(rotated - unrotated) is rounded to its top 16
+bits, u = ((t + 2^15) >> 16) mod 2^16, and split into two digits in [-128, 127]:
+
+* lo = u mod 256; d2 = lo - 256 if lo >= 128, else lo;
+* hi = (u >> 8 + (1 if lo >= 128 else 0)) mod 256; d1 = hi - 256 if hi >= 128, else hi.
+
+Then u = 256 d1 + d2 modulo 2^16. The digit word of word m holds the four digits of its
+coefficients as 8-bit fields in position order ([7:0] position 0 up to [31:24] position 3).
+Level 1 (d1) feeds the transform at once; level 2 (d2) is kept in the digit buffer.
+
+Forward twist
+-------------
+
+The twisted input of sample n is z_n = twist(d_n + i d_{n+512}, f(n)) with
+
+``twist(d, f)`` = ( (d.re*f.re - d.im*f.im + 2^15) >> 16, (d.re*f.im + d.im*f.re + 2^15) >> 16 ),
+
+so z has 14 fractional bits. For lane 0 (n = m < 256): f(m) = TW[m] for even m and
+cmul(TW[m-1], Z1) for odd m. For lane 1 (n = m + 256): f(m + 256) = cmul(f(m), Z256).
+
+Transform
+---------
+
+One transform takes a frame of two lanes, x0[n] and x1[n] for n = 0..255, and runs in one of two
+directions. Forward sums grow and are never scaled (no overflow is possible from digit input);
+inverse sums are halved at every stage, nine halvings in all. In the inverse every twiddle is
+conjugated and the trivial factor -i becomes +i.
+
+Cross stage, for each n:
+
+* forward: u[n] = wrap32(x0[n] + x1[n]); v[n] = cmul(wrap32(x0[n] - x1[n]), TD[n])
+* inverse: u[n] = half(x0[n] + x1[n]); v[n] = cmul(half(x0[n] - x1[n]), conj(TD[n]))
+
+Lane 0 then transforms u and lane 1 transforms v, each with the same 256-point radix-2^2
+decimation-in-frequency algorithm of four stage pairs with h = 64, 16, 4 and 1. A pair works on
+blocks of 4h elements; within a block the element at offset 2h k1 + h k2 + n3 (k1, k2 in {0, 1},
+n3 < h) is handled as follows.
+
+1. First stage (span 2h): for offsets i < 2h, a = y[i], b = y[i + 2h]; y[i] = a + b and
+   y[i + 2h] = a - b (forward: wrap32; inverse: half). Then each y[i + 2h] with i >= h is
+   multiplied by -i (forward: (re, im) -> (im, -re)) or +i (inverse: (re, im) -> (-im, re)),
+   with wrap32 on the negation.
+2. Second stage (span h): within each half block, for offsets i < h, a = y[i], b = y[i + h];
+   y[i] = a + b and y[i + h] = a - b, as above.
+3. Twiddle (not in the last pair): the element at offset 2h k1 + h k2 + n3 becomes
+   cmul(y, R[(64/h) * n3 * (k1 + 2 k2)]), with conj(R[...]) in the inverse.
+
+After the four pairs, element p of lane 0 holds frequency 2 br8(p) and element p of lane 1 holds
+frequency 2 br8(p) + 1 of the 512-point transform, where br8 reverses the 8 bits of p. The
+transform delivers element p in cycle p of its output frame. Without rounding, the forward is
+X[k] = sum_n z_n exp(-2 pi i n k / 512) and the inverse divides by 512.
+
+MAC and FFT-domain accumulators
+-------------------------------
+
+Key values are 16-bit signed real and imaginary parts, held in the transform's output order:
+entry (r, c, l, p) is frequency 2 br8(p) + l of row r, column c. For each forward element X of
+frame r, lane l, position p and each column c:
+
+    acc[c][l][p] = (r == 0 ? 0 : acc[c][l][p]) + ( (X * K[r][c][l][p] + 2^11) >> 12 )
+
+with the complex product exact and the sum in wrap32 for each part.
+
+Inverse input
+-------------
+
+The inverse frame of column c gets frequency k in natural order: cycle i carries frequency i on
+lane 0 and i + 256 on lane 1. Frequency k sits in lane k mod 2 at position br8(k >> 1).
+
+Untwist and write-back
+----------------------
+
+Inverse element p of lane l is sample n = 2 br8(p) + l. For p = 2t and 2t + 1 the four samples
+n0 = 2 br7(t), n0 + 1, n0 + 256 and n0 + 257 use the factors
+
+* g(n0) = TW[n0]; g(n0 + 1) = cmul(TW[n0], Z1);
+* g(n0 + 256) = cmul(g(n0), Z256); g(n0 + 257) = cmul(g(n0 + 1), Z256);
+
+and the untwisted value is
+
+``untwist(y, g)`` = ( wrap32((y.re*g.re + y.im*g.im + 2^27) >> 28),
+wrap32((y.im*g.re - y.re*g.im + 2^27) >> 28) ),
+
+that is y times conj(g) with two more fractional bits. The torus value of a part w is
+(w << 20) mod 2^32: the real part adds into coefficient n and the imaginary part into coefficient
+n + 512 of polynomial A (column 0) or B (column 1), modulo 2^32. The samples of p = 2t and 2t + 1
+complete accumulator words 2 br7(t) and 2 br7(t) + 1.
+
+Scaling
+-------
+
+The key's 16-bit values are the 512-point transform of the twisted key polynomial (torus
+integers), divided by 2^24, rounded and saturated. With that scale the integer pipeline above
+gives the negacyclic product in torus units. The forward output carries 14 fractional bits and the
+MAC drops 12 of them, so the accumulators hold the product times 4 in units of 2^24. The inverse
+divides by 512 and the untwist multiplies by 4 again, so one unit of the untwisted value is
+2^24 / 16 = 2^20 torus units, which is the shift of the write-back.
+
+Error bound
+-----------
+
+The error of one external product, measured by the reference model against exact negacyclic
+arithmetic on the same 16-bit key values, and the error that the 16-bit key itself adds, are
+given in the table below. The figures come from the model's error test (see *Reference model*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - error per coefficient (fraction of the torus)
+   * - fixed-point datapath, against exact products with the 16-bit key
+     - measured by the model: see below
+   * - 16-bit key against an exact transform-domain key
+     - measured by the model: see below
+
+Known limitation
+----------------
+
+The requirements fix the key at 16-bit real and imaginary parts. With uniform 32-bit GGSW
+coefficients the transform-domain key values are near 2^36.5, so the truncation alone adds an
+error far above the approximate gadget's own. The design keeps the required format; a
+bootstrapped sample does not decrypt reliably until the requirement changes. The model's
+bootstrap test reports this.
+
+Work schedule
+=============
+
+The engine works in slots of 1,536 cycles. A slot is six frames of 256 cycles on a fixed grid
+that starts with the reset. In frames 0 to 3 the transform takes the forward of one ciphertext
+(A level 1, B level 1, A level 2, B level 2), and in frames 4 and 5 the inverse of the ciphertext
+of the previous slot (column 0, then column 1). Four slots, one for each ciphertext of the batch,
+make a rotation, which uses one GGSW. A batch of four ciphertexts takes S rotations, so
+630 x 4 x 1,536 = 3,870,720 cycles.
+
+A slot whose ciphertext can't start runs as an idle slot: its forward frames are empty, the
+inverse of the previous slot runs as usual, and the slot, rotation and key do not advance. A
+ciphertext can start when it is loaded, its next mask value has arrived, the GGSW of the rotation
+is complete in the key buffer, its previous step's write-back has finished, and ``CTRL.ENABLE`` is
+set. With nothing to run and no inverse pending the engine waits, and the next slot starts on the
+next frame boundary. Ciphertexts that a batch doesn't have (slot index n and above) are skipped.
+With fewer than three ciphertexts the write-back of a ciphertext is still in progress when its
+next slot would start, so idle slots are inserted: a batch of one ciphertext takes a step every
+three slots, and a batch of two takes two steps every three slots.
+
+A ciphertext's step runs from its first accumulator read, 16 cycles before its slot, to its last
+write-back in the next slot. The step latency is 16 + 1,536 + 1,024 + 512 + L + W cycles, where L
+is the transform latency and W the write-back depth; it must stay under 4,000 cycles.
+
+A batch starts at a rotation boundary once the previous batch has finished its last rotation.
+A finished ciphertext is sent east, and the next batch's ciphertext for that slot is taken from
+the west once the old one has left.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - west port
+     - ``pbs_in_port``
+     - parses the west stream, writes accumulators into the store, keeps two mask words per slot
+   * - accumulator store
+     - ``pbs_acc_store``
+     - eight banks; gives each bank pair to its owner of the moment (decomposer, write-back, west
+       port or east port) as the sequencer assigns it
+   * - decomposer
+     - ``pbs_decomposer``
+     - reads the rotated and unrotated streams with prefetch, subtracts, rounds and splits, sends
+       level-1 digits to the transform and replays level-2 digits from the digit buffer
+   * - transform engine
+     - ``pbs_fft``
+     - twist, two-lane 512-point pipeline with delay lines, untwist; owns the two tables
+   * - MAC
+     - ``pbs_mac``
+     - multiplies forward output by both key columns, accumulates in the FFT-domain accumulators,
+       reads them back for the inverse
+   * - write-back
+     - ``pbs_writeback``
+     - adds the inverse output into the accumulator words
+   * - key port
+     - ``pbs_key_port``
+     - credit counter, GGSW index check, key double buffer
+   * - east port
+     - ``pbs_out_port``
+     - reads a finished accumulator and sends it east
+   * - sequencer
+     - ``pbs_sequencer``
+     - slot, rotation and batch control, bank ownership, performance counters
+   * - registers
+     - ``pbs_apb_regs``
+     - APB slave on ``apb_pclk``, handshake to ``core_clk``, table loading
+   * - wrappers
+     - ``pbs_sram_1p``, ``pbs_rf_2p``, ``pbs_clock_gate``, ``pbs_sync``, ``pbs_reset_sync``
+     - every macro, clock gate and synchronizer is instantiated through these
+
+Accumulator banks
+-----------------
+
+Ciphertext q lives in banks 2q and 2q + 1. Word w of polynomial A (w < 256) is in bank
+2q + (w[0] xor w[7]) at address w[7:1]; word w of B at address 128 + w[7:1] of the same bank.
+Each bank takes one access a cycle. Read data is registered at the macro output, so it is
+available two cycles after the request.
+
+The decomposer's two streams need every bank access of the 512 cycles of frames 0 and 1. Each
+stream has an eight-entry prefetch queue that counts reads in flight, both start 16 cycles before
+the slot, and a bank that both streams want goes to the stream with fewer words queued (the
+unrotated stream on a tie). A simulation of this policy over all 256 values of a mod 256 shows no
+missed cycle; four entries miss up to three cycles.
+
+The write-back reads both banks of the two words that a pair of inverse cycles completes in one
+cycle and writes both in a later cycle, reads and writes alternating, so it needs no queue.
+
+Transform pipeline
+------------------
+
+The pipeline runs every cycle. Frames start on the 256-cycle grid; a frame's direction and tag
+travel with it. The cross stage needs no delay, since both of its operands arrive in the same
+cycle. Each lane then has single-path delay-feedback stages with delays 128, 64, 32, 16, 8, 4, 2
+and 1: the 128 and 64 delays of the two lanes are the two-port delay-line macros, the shorter ones
+are registers. The table ``TD`` is read every cycle by the cross stage. The table ``TW`` is read
+by the forward twist on even cycles and by the untwist on odd cycles, since the untwist of one
+slot overlaps the forward of the next for L cycles.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - count
+     - macro
+     - organisation
+   * - accumulator store
+     - 8
+     - fakeram_256x128
+     - see *Accumulator banks*
+   * - key double buffer
+     - 8
+     - fakeram_256x128
+     - GGSW half g in banks 4g to 4g + 3, row r in bank 4g + r, address = output position p;
+       word layout as the key stream
+   * - FFT-domain accumulators
+     - 16
+     - fakeregfile_128x64
+     - set s (0, 1), column c, lane l, position p in macro 8s + 4c + 2l + p[0] at address p[7:1];
+       bits [31:0] real, [63:32] imaginary
+   * - delay lines
+     - 4
+     - 2 x fakeregfile_128x64, 2 x fakeregfile_64x64
+     - the 128 and 64 delays of each lane
+   * - tables
+     - 2
+     - fakeram_256x64
+     - ``TW`` and ``TD``, bits [31:0] real, [63:32] imaginary
+   * - digit buffer
+     - 2
+     - fakeram7_128x64
+     - level-2 digits of A and of B; two digit words per 64-bit entry, the even word in [31:0]
+
+Every macro's clock is gated in its wrapper by its own access enable, and every macro output is
+registered before any logic. The fakeregfile write masks are tied in the wrapper.
+
+Clocks, resets and test
+=======================
+
+``core_clk`` drives the engine and ``apb_pclk`` only the register block. They meet at a request
+and acknowledge handshake with held data, and at two-flop synchronizers for status levels.
+
+Each reset input is synchronized in its own domain by two flip-flops, assertion and release
+alike, so that every port and every register enters and leaves reset on a clock edge. All
+functional registers reset synchronously from the synchronized reset, and every clock-gate
+enable is forced on while it is asserted. The reset synchronizers are left out of the scan
+chains. The minimum reset lengths and what each reset does alone are given in the interface
+description.
+
+Full scan uses 16 chains at 100 MHz, fifteen on ``core_clk`` and one on ``apb_pclk``. In mode
+``shift``, ``scan_en`` and ``test_mode`` are 1, the clock gates pass the clock through their test
+input, and the synchronized resets are held inactive.
+
+Size parameter
+==============
+
+The requirements accept ``LANES`` of 1 or 2. The RTL is built for 2, the default; at 1 the slot
+would take 3,072 cycles. See the README for the state of ``LANES`` = 1.
+
+Reference model
+===============
+
+``model/pbs_model.py`` implements this specification bit for bit, and its tests check the
+transform against exact arithmetic. ``model/gen_cases.py`` writes the test cases in
+``tests/cases/``, which the testbench reads.

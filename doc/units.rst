@@ -1,0 +1,204 @@
+========================
+toliara-pbs unit signals
+========================
+
+These are the signals between the units of ``pbs_core``. Every unit has ``clk`` (``core_clk``),
+``rst`` (the synchronized core reset, active high) and ``test_en`` (``scan_en`` or ``test_mode``,
+for its clock gates). Times are in cycles of ``core_clk``. T is the first cycle of a slot, on the
+256-cycle frame grid. Single-bit events are one-cycle pulses.
+
+Frame grid and tags
+===================
+
+The sequencer starts slots only at frame boundaries, so every frame that enters the transform
+starts 256 k cycles after every earlier one. A frame carries a 4-bit tag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - tag bits
+   * - forward
+     - [1:0] row r (0 A level 1, 1 B level 1, 2 A level 2, 3 B level 2), [2] FFT-domain set,
+       [3] key half
+   * - inverse
+     - [0] column (0 A, 1 B), [2:1] ciphertext q, [3] 0
+
+Transform engine ``pbs_fft``
+============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - ``fwd_valid``, ``fwd_first``, ``fwd_tag[3:0]``, ``fwd_digits[31:0]``
+     - in
+     - a forward frame: 256 consecutive cycles of valid, first on the first; one digit word a
+       cycle, 8-bit signed digits, position 0 in [7:0]
+   * - ``inv_valid``, ``inv_first``, ``inv_tag[3:0]``, ``inv_data[127:0]``
+     - in
+     - an inverse frame: lane 0 real [31:0], imaginary [63:32], lane 1 real [95:64], imaginary
+       [127:96]
+   * - ``tbl_we``, ``tbl_sel``, ``tbl_index[7:0]``, ``tbl_wdata[63:0]``
+     - in
+     - table write (0 ``TW``, 1 ``TD``); only while no frame is in flight
+   * - ``pre_valid``, ``pre_first``, ``pre_dir``, ``pre_tag[3:0]``, ``pre_index[7:0]``
+     - out
+     - the output side-band, exactly 4 cycles ahead of ``out_*``
+   * - ``out_valid``, ``out_first``, ``out_dir``, ``out_tag[3:0]``, ``out_index[7:0]``,
+       ``out_data[127:0]``
+     - out
+     - output element ``out_index`` of each lane (forward: X; inverse: untwisted value), same
+       layout as ``inv_data``; ``out_dir`` 1 for an inverse frame
+
+A frame leaves exactly ``LATENCY`` cycles after it entered (a localparam of ``pbs_fft``, also
+written in the specification). ``fwd_valid`` and ``inv_valid`` are never 1 in the same cycle.
+
+MAC ``pbs_mac``
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - ``pre_*``, ``out_*`` of the transform
+     - in
+     - forward frames only are used (``dir`` 0)
+   * - ``key_rd_en``, ``key_rd_half``, ``key_rd_row[1:0]``, ``key_rd_addr[7:0]``
+     - out
+     - key buffer read, data in ``key_rd_data[127:0]`` two cycles later
+   * - ``inv_start``, ``inv_set``, ``inv_q[1:0]``
+     - in
+     - from the sequencer at T + 1024 - 4: read set ``inv_set`` back for the inverse
+   * - ``inv_valid``, ``inv_first``, ``inv_tag[3:0]``, ``inv_data[127:0]``
+     - out
+     - to the transform, from T + 1024 for 512 cycles (column 0, then column 1)
+
+Key port ``pbs_key_port``
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - north ports
+     - in, out
+     - as in the interface description
+   * - ``cfg_steps[9:0]``
+     - in
+     - S, for the index that follows BK_{S-1}
+   * - ``key_rd_*``
+     - in, out
+     - MAC read port
+   * - ``half_full[1:0]``
+     - out
+     - the half holds a complete GGSW
+   * - ``release``, ``release_half``
+     - in
+     - the sequencer is done with that half; it becomes free
+
+Halves are filled alternately from half 0 after a reset, and the sequencer uses them in the same
+alternation.
+
+Accumulator store ``pbs_acc_store``
+===================================
+
+Bank pair q (banks 2q and 2q + 1) is given to one owner at a time by ``owner_q[2:0]`` from the
+sequencer: 0 none, 1 decomposer, 2 write-back, 3 west port, 4 east port. Each client has a port
+for two banks (``b`` = 0 for bank 2q, 1 for bank 2q + 1) with ``en[b]``, ``we[b]`` (not for the
+readers), ``addr[b][7:0]``, ``wdata[b][127:0]`` (not for the readers), and gets ``rdata[b]``
+two cycles after a read. A request from a client that doesn't own the pair is a design error and
+is caught by an assertion.
+
+Decomposer ``pbs_decomposer``
+=============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - ``start``, ``start_q[1:0]``, ``start_rot[10:0]``, ``start_set``, ``start_half``
+     - in
+     - at T - 16: run the forward of ciphertext q with mask value a
+   * - bank pair port
+     - out, in
+     - reads only
+   * - ``fwd_*``
+     - out
+     - frames 0 to 3 from T to T + 1023
+
+Write-back ``pbs_writeback``
+============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - ``pre_*``, ``out_*`` of the transform
+     - in
+     - inverse frames only (``dir`` 1)
+   * - bank pair port
+     - out, in
+     - read and write
+   * - ``done``, ``done_q[1:0]``
+     - out
+     - the last word of ciphertext q's step is written
+
+West port ``pbs_in_port``
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - west ports
+     - in, out
+     - as in the interface description
+   * - ``cfg_steps[9:0]``
+     - in
+     - S
+   * - ``batch_open``
+     - in
+     - the first word of a new batch may be accepted
+   * - ``slot_free[3:0]``
+     - in
+     - ciphertext q's pair may be loaded (owner 3 is given while the port writes)
+   * - ``batch_start``, ``batch_count[1:0]``, ``batch_steps[9:0]``
+     - out
+     - the first word of a batch was accepted
+   * - ``loaded``, ``loaded_q[1:0]``
+     - out
+     - the 512th word of accumulator q is written
+   * - ``mask_avail[3:0]``, ``mask_value[3:0][10:0]``, ``mask_pop[3:0]``
+     - out, out, in
+     - the next mask value of each ciphertext; ``mask_pop`` takes it
+   * - bank pair port
+     - out
+     - writes only
+
+East port ``pbs_out_port``
+==========================
+
+``send``, ``send_q[1:0]`` start sending ciphertext q (owner 4); ``sent``, ``sent_q[1:0]`` follow
+the last word's transfer.
+
+Sequencer ``pbs_sequencer``
+===========================
+
+Keeps the frame grid, the slot cycle, the slot's ciphertext and kind (forward or idle), the
+rotation, the batch, the FFT-domain set (it changes every slot), the key half in use, each
+ciphertext's state (empty, loading, loaded, step in flight, finished, sending) and the
+performance counters; drives ``owner_q``, the decomposer's ``start``, the MAC's ``inv_start``, the
+mask pops and the key releases.
