@@ -321,7 +321,8 @@ def test_external_product_error(show):
     for name, error in (("fixed-point datapath", datapath), ("16-bit key truncation", key)):
         peak = np.abs(error).max()
         rms = np.sqrt(np.mean(error ** 2))
-        show(f"{name}: max {peak:.2e} (2^{log2(peak):.1f}), rms {rms:.2e} (2^{log2(rms):.1f}) of the torus")
+        show(f"{name}: max {peak:.2e} (2^{log2(peak):.1f}), rms {rms:.2e} (2^{log2(rms):.1f}), "
+             f"mean {np.mean(error):+.2e} of the torus")
     assert np.abs(datapath).max() < 2.0 ** -6
 
 
@@ -404,3 +405,55 @@ def test_bootstrap_with_16_bit_key(show):
          f"{results['decrypted']}/{results['cases']}, phase error max {results['error_max']:.2e}, "
          f"rms {results['error_rms']:.2e} (a known limitation)")
     assert results["cases"] == 2
+
+
+# generated vectors
+
+CASES = os.path.join(os.path.dirname(__file__), "cases")
+
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle]
+
+
+def test_cases_are_current(tmp_path):
+    import gen_cases
+
+    gen_cases.generate(str(tmp_path))
+    for directory, _, files in os.walk(tmp_path):
+        for name in files:
+            fresh = os.path.join(directory, name)
+            committed = os.path.join(CASES, os.path.relpath(fresh, tmp_path))
+            with open(fresh) as a, open(committed) as b:
+                assert a.read() == b.read(), committed
+
+
+@pytest.mark.parametrize("name", ["basic", "rot", "short", "single", "long", "back2back"])
+def test_case_streams(name):
+    count, steps, in_count, out_count, batches = read_hex(os.path.join(CASES, name, "meta.hex"))
+    stream = read_hex(os.path.join(CASES, name, "in.hex"))
+    expected = read_hex(os.path.join(CASES, name, "out.hex"))
+    assert len(stream) == in_count and len(expected) == out_count == batches * count * 512
+    key_words = read_hex(os.path.join(CASES, "keys", "key.hex"))
+    keys = [pm.key16_from_words(key_words[1024 * i:1024 * (i + 1)]) for i in range(steps)]
+    tw = [((w & pm.MASK32), (w >> 32)) for w in read_hex(os.path.join(CASES, "tables", "tw.hex"))]
+    td = [((w & pm.MASK32), (w >> 32)) for w in read_hex(os.path.join(CASES, "tables", "td.hex"))]
+    tables = (pm.wrap32(np.array(tw, dtype=np.int64)), pm.wrap32(np.array(td, dtype=np.int64)))
+    assert np.array_equal(tables[0], TABLES[0]) and np.array_equal(tables[1], TABLES[1])
+
+    mask_count = (steps + 7) // 8
+    batch_words = count * (512 + mask_count)
+    assert in_count == batches * batch_words
+    results = []
+    for batch in range(batches):
+        words = stream[batch * batch_words:(batch + 1) * batch_words]
+        accs = [pm.acc_from_words(words[513 * q:513 * q + 512]) for q in range(count)]
+        mask_words = [[words[513 * q + 512]] for q in range(count)]
+        for w in range(1, mask_count):
+            for q in range(count):
+                mask_words[q].append(words[513 * count + (w - 1) * count + q])
+        for q in range(count):
+            masks = [(mask_words[q][i // 8] >> (16 * (i % 8))) & 0x7FF for i in range(steps)]
+            results += pm.acc_words(pm.blind_rotate(accs[q], masks, keys, steps, tables))
+    assert results == expected
