@@ -351,7 +351,9 @@ def external_product(acc, mask_value, key16, tables, trace=None):
     return result
 
 
-def blind_rotate(acc, masks, keys, steps, tables):
+def blind_rotate(acc, masks, keys, steps, tables=None):
+    if tables is None:
+        tables = default_tables()
     acc = np.asarray(acc, dtype=np.int64)
     for step in range(steps):
         acc = external_product(acc, masks[step], keys[step], tables)
