@@ -78,7 +78,9 @@ Rotated read
 The rotated stream delivers, for output word m and position p, the coefficient with index
 s = m + 256 p - a of the source polynomial, negated once for every 1024 added to bring s into
 [0, 1024). With a = 256 u + v (v < 256), output word m reads source word (m - v) mod 256 and
-takes its positions turned by u (plus one more where m < v), with the wrapped ones negated.
+takes its positions turned by u (plus one more where m < v). A position that wraps past
+position 3 once is negated; for a >= 1024 the turn reaches up to eight positions, and a position
+that wraps twice keeps its sign. The coefficient rule above is the definition.
 
 Arithmetic
 ==========
@@ -121,7 +123,7 @@ wrap32((x.re*w.im + x.im*w.re + 2^29) >> 30) ) for a Q1.30 factor w.
 
 ``conj(w)`` = (w.re, -w.im).
 
-``half(s)`` = (s + 1) >> 1 on the exact sum s, which fits 32 bits.
+``half(s)`` = (s + 1) >> 1 on the exact 33-bit sum or difference s; the result fits 32 bits.
 
 Decomposition
 -------------
@@ -130,7 +132,8 @@ For each coefficient the difference t = wrap32(rotated - unrotated) is rounded t
 bits, u = ((t + 2^15) >> 16) mod 2^16, and split into two digits in [-128, 127]:
 
 * lo = u mod 256; d2 = lo - 256 if lo >= 128, else lo;
-* hi = (u >> 8 + (1 if lo >= 128 else 0)) mod 256; d1 = hi - 256 if hi >= 128, else hi.
+* hi = ((u >> 8) + c) mod 256 with the carry c = 1 if lo >= 128, else 0;
+  d1 = hi - 256 if hi >= 128, else hi.
 
 Then u = 256 d1 + d2 modulo 2^16. The digit word of word m holds the four digits of its
 coefficients as 8-bit fields in position order ([7:0] position 0 up to [31:24] position 3).
@@ -187,7 +190,8 @@ frame r, lane l, position p and each column c:
 
     acc[c][l][p] = (r == 0 ? 0 : acc[c][l][p]) + ( (X * K[r][c][l][p] + 2^11) >> 12 )
 
-with the complex product exact and the sum in wrap32 for each part.
+with the complex product exact, the rounding shift applied to its real and imaginary parts
+separately, and the sum in wrap32 for each part.
 
 Inverse input
 -------------
@@ -227,28 +231,42 @@ divides by 512 and the untwist multiplies by 4 again, so one unit of the untwist
 Error bound
 -----------
 
-The error of one external product, measured by the reference model against exact negacyclic
-arithmetic on the same 16-bit key values, and the error that the 16-bit key itself adds, are
-given in the table below. The figures come from the model's error test (see *Reference model*).
+The reference model's error test measures one external product on random accumulators and
+uniform 32-bit keys (48 products, 2,048 coefficients each) against exact negacyclic arithmetic.
 
 .. list-table::
    :header-rows: 1
 
    * - source
-     - error per coefficient (fraction of the torus)
-   * - fixed-point datapath, against exact products with the 16-bit key
-     - measured by the model: see below
-   * - 16-bit key against an exact transform-domain key
-     - measured by the model: see below
+     - max
+     - rms
+   * - fixed-point datapath, against exact products with the same 16-bit key
+     - 3.5e-3 of the torus (2^-8.2)
+     - 8.0e-4 (2^-10.3), with a mean of +2.8e-4
+   * - 16-bit key, against the exact key polynomials
+     - 0.50 (2^-1.0)
+     - 0.22 (2^-2.2)
 
-Known limitation
-----------------
+The forward transform stays within 42 LSB (2^-14 of a digit) of a floating-point transform of the
+same twisted input, and the inverse within 3.1 LSB. The largest forward output, every digit at
+-128, is 2^30.35, below the 2^30.5 bound, so the forward cannot overflow. The transform-domain key
+values of uniform keys have a standard deviation of 1,650 after the division by 2^24 and reach
+6,660, so the 16-bit format does not saturate.
 
-The requirements fix the key at 16-bit real and imaginary parts. With uniform 32-bit GGSW
-coefficients the transform-domain key values are near 2^36.5, so the truncation alone adds an
-error far above the approximate gadget's own. The design keeps the required format; a
-bootstrapped sample does not decrypt reliably until the requirement changes. The model's
-bootstrap test reports this.
+Known limitations
+-----------------
+
+The requirements fix the key at 16-bit real and imaginary parts. That truncation alone gives an
+error of 0.22 of the torus (rms) per product, which is what a random value would give, so a
+bootstrapped sample does not decrypt. The model's bootstrap test (N = 1024, 630 steps, eight
+ciphertexts) decrypts 8 of 8 with exact keys and exact products, and 1 of 8, chance level, with
+the 16-bit key through this datapath.
+
+The datapath has a limit of its own. The FFT-domain accumulators hold 32-bit parts, so the inverse
+output has a step of 2^22 torus units, and ``half`` rounds half up, which adds a mean of
++2.8e-4 of the torus to every coefficient. Even with an exact key, 630 such products do not
+decrypt. Both limitations stay listed until the requirements change the key format or the
+accumulator width.
 
 Work schedule
 =============
