@@ -1,0 +1,119 @@
+# Flow stages from synthesis through placement. Each stage reruns only when the content of its
+# inputs changes: its .sum file lists their checksums and is rewritten only when one differs.
+
+DESIGN ?= pbs_core
+LANES ?= 2
+THREADS ?= 8
+PYTHON ?= python3
+
+include tools/tools.mk
+
+BLOCK_DIR := flow/$(DESIGN)
+TECH_DIR := build/flow/tech
+STAGE_DIR := build/flow/$(DESIGN)
+SYNTH_DIR := build/synth/$(DESIGN)
+SDC_FUNC := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+
+design_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"]))')
+RTL_FILES := $(call design_field,files)
+MACROS := $(call design_field,macros)
+
+STAGE_ENV = TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) STAGE_DIR=$(STAGE_DIR) DESIGN=$(DESIGN)
+INIT_FILES = flow/lib/init.tcl flow/lib/stages.tcl flow/lib/supplies.tcl $(BLOCK_DIR)/setup.tcl \
+	$(TECH_DIR)/kit.tcl $(TECH_DIR)/layer_rc.tcl $(SDC_FUNC)
+
+define checksums
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE tech synth floorplan scan place place-report place-image check-floorplan check-tech
+FORCE:
+
+# technology set-up
+tech: $(TECH_DIR)/kit.tcl
+
+$(TECH_DIR)/.sum: FORCE
+	$(call checksums,flow/lib/tech_setup.py flow/lib/dont_use.txt,$(MACROS) $(FLOW_HOME))
+
+$(TECH_DIR)/kit.tcl: $(TECH_DIR)/.sum
+	$(PYTHON) flow/lib/tech_setup.py --dont-use flow/lib/dont_use.txt --macros $(MACROS) --out $(TECH_DIR)
+
+# synthesis
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+$(SYNTH_DIR)/.sum: $(TECH_DIR)/kit.tcl FORCE
+	$(call checksums,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) $(TECH_DIR)/synthesis_libs.txt $(TECH_DIR)/synthesis_dont_use.txt,$(LANES))
+
+$(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/.sum
+	@mkdir -p $(SYNTH_DIR)
+	DESIGN=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) LANES=$(LANES) RTL_FILES="$(RTL_FILES)" \
+	SYNTH_LIBS=$(TECH_DIR)/synthesis_libs.txt SYNTH_DONT_USE=$(TECH_DIR)/synthesis_dont_use.txt \
+	TECH_LEF=$$(sed -n 's/^set tech_lef //p' $(TECH_DIR)/kit.tcl) SYNTH_SDC=$(SDC_FUNC) \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/reports/results.rpt
+
+# floorplan, power grid and pins
+floorplan: $(STAGE_DIR)/1_floorplan.def
+
+$(STAGE_DIR)/.floorplan.sum: $(SYNTH_DIR)/$(DESIGN).v FORCE
+	$(call checksums,$< $(INIT_FILES) flow/lib/floorplan.tcl flow/lib/macro_place.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(TECH_DIR)/tracks.tcl,)
+
+$(STAGE_DIR)/1_floorplan.def: $(STAGE_DIR)/.floorplan.sum
+	$(STAGE_ENV) SYNTH_NETLIST=$(SYNTH_DIR)/$(DESIGN).v $(PNR) flow/lib/floorplan.tcl > $(STAGE_DIR)/floorplan.log 2>&1
+
+# scan flops
+scan: $(STAGE_DIR)/2_scan.def
+
+$(STAGE_DIR)/.scan.sum: $(STAGE_DIR)/1_floorplan.def FORCE
+	$(call checksums,$< $(INIT_FILES) flow/lib/scan_swap.tcl,)
+
+$(STAGE_DIR)/2_scan.def: $(STAGE_DIR)/.scan.sum
+	$(STAGE_ENV) $(PNR) flow/lib/scan_swap.tcl > $(STAGE_DIR)/scan_swap.log 2>&1
+
+# placement
+place: $(STAGE_DIR)/4_detail_place.def place-report place-image
+
+$(STAGE_DIR)/.global_place.sum: $(STAGE_DIR)/2_scan.def FORCE
+	$(call checksums,$< $(INIT_FILES) flow/lib/place_global.tcl,)
+
+$(STAGE_DIR)/3_global_place.def: $(STAGE_DIR)/.global_place.sum
+	$(STAGE_ENV) $(PNR) flow/lib/place_global.tcl > $(STAGE_DIR)/global_place.log 2>&1
+
+$(STAGE_DIR)/.detail_place.sum: $(STAGE_DIR)/3_global_place.def FORCE
+	$(call checksums,$< $(INIT_FILES) flow/lib/place_detail.tcl,)
+
+$(STAGE_DIR)/4_detail_place.def: $(STAGE_DIR)/.detail_place.sum
+	$(STAGE_ENV) $(PNR) flow/lib/place_detail.tcl > $(STAGE_DIR)/detail_place.log 2>&1
+
+place-report: $(STAGE_DIR)/reports/place_summary.rpt
+
+$(STAGE_DIR)/.place_report.sum: $(STAGE_DIR)/4_detail_place.def FORCE
+	$(call checksums,$< $(INIT_FILES) flow/lib/report_place.tcl,)
+
+$(STAGE_DIR)/reports/place_summary.rpt: $(STAGE_DIR)/.place_report.sum
+	$(STAGE_ENV) $(PNR) flow/lib/report_place.tcl > $(STAGE_DIR)/place_report.log 2>&1
+	@cat $@
+
+place-image: $(STAGE_DIR)/place.png
+
+$(STAGE_DIR)/.place_image.sum: $(STAGE_DIR)/4_detail_place.def FORCE
+	$(call checksums,$< flow/lib/image.tcl $(TECH_DIR)/kit.tcl,)
+
+$(STAGE_DIR)/place.png: $(STAGE_DIR)/.place_image.sum
+	TECH_DIR=$(TECH_DIR) IMAGE_DEF=$(STAGE_DIR)/4_detail_place.def IMAGE_PNG=$@ \
+	$(VIEWER) flow/lib/image.tcl > $(STAGE_DIR)/place_image.log 2>&1
+
+# own checks of the floorplan and the technology set-up
+CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+
+check-floorplan: $(STAGE_DIR)/4_detail_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan-report $(STAGE_DIR)/reports/floorplan.rpt \
+	--tech $(TECH_DIR)/tech.json --lef-dir $(KIT_LEF_DIR)
+
+check-tech: $(STAGE_DIR)/4_detail_place.def
+	$(PYTHON) scripts/check_tech.py --tech-dir $(TECH_DIR) --lef-dir $(KIT_LEF_DIR) --clock-ports $(CLOCK_PORTS) \
+	--netlist $(SYNTH_DIR)/$(DESIGN).v --def $<

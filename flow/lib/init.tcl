@@ -1,0 +1,24 @@
+set tech_dir $::env(TECH_DIR)
+set block_dir $::env(BLOCK_DIR)
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir/reports
+
+source $tech_dir/kit.tcl
+source flow/lib/stages.tcl
+source $block_dir/setup.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $libs_slow $macro_libs] {
+  read_liberty $lib
+}
+
+proc open_stage {def} {
+  global sdc_func tech_dir dont_use_cells
+  read_def $def
+  read_sdc $sdc_func
+  source $tech_dir/layer_rc.tcl
+  set_dont_use $dont_use_cells
+}

@@ -1,0 +1,30 @@
+source flow/lib/supplies.tcl
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Rails on M1 and M2 under M9 straps, and nothing on M3 to M7 but the via stacks from M9 to
+# the rails, kept to minimum width and two cuts a row so that they block few signal tracks.
+# The block's supply pins are its M9 straps.
+define_pdn_grid -name core_grid -voltage_domains Core -pins M9
+add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
+
+# M9 runs across the rails. Its pitch is below the 14 um of rows left between facing macros,
+# so that every such channel crosses a strap of each net.
+add_pdn_stripe -grid core_grid -layer M9 -width 0.8 -pitch 10.0 -offset 2.5 -starts_with POWER
+
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -min_width_layers {M3 M4 M5 M6 M7 M8}
+
+# Macro supply pins are M4 bars along the long side. Upright macros join the M9 straps
+# directly. Macros on their side get M8 straps across their bars, tied to M9 above. M8 runs
+# over macros only, because an M8 strap over the rows stops the stacks of the rails beneath it
+# (the grid builder then leaves those rails unconnected).
+define_pdn_grid -name upright_macros -voltage_domains Core -macro -default \
+  -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid upright_macros -layers {M4 M9} -cut_pitch 0.114
+
+define_pdn_grid -name level_macros -voltage_domains Core -macro -default \
+  -orient {R90 R270 MXR90 MYR90} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid level_macros -layer M8 -width 1.6 -pitch 5.0 -offset 1.0
+add_pdn_connect -grid level_macros -layers {M4 M8} -cut_pitch 0.114
+add_pdn_connect -grid level_macros -layers {M8 M9} -cut_pitch 0.114

@@ -1,0 +1,16 @@
+set design pbs_core
+set sdc_func constraints/pbs_core_func.sdc
+set sdc_shift constraints/pbs_core_shift.sdc
+
+# floorplan
+set core_utilization 0.62
+set die_aspect 1.4
+set core_margin 4.32
+set macro_halo 2.0
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# scan
+set scan_enable_port scan_en
+set scan_exclude {*u_core_reset_sync* *u_apb_reset_sync*}
