@@ -2,9 +2,18 @@ source flow/lib/init.tcl
 open_stage $stage_dir/3_global_place.def
 source flow/lib/supplies.tcl
 
-# slew, capacitance and fanout before legalising
 estimate_parasitics -placement
-repair_design
+
+# A buffer on every port that switches. The scan controls are constant under the functional
+# constraints, which buffer_ports passes over, so they get theirs by hand.
+set port_buffer [lindex [lsearch -all -inline $clock_tree_buffers BUFx4_*] 0]
+buffer_ports -buffer_cell $port_buffer
+foreach port $scan_control_ports {
+  insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# slew, capacitance and fanout before legalising, the scan enable tree included
+repair_design -case_ports
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 

@@ -7,13 +7,28 @@ estimate_parasitics -placement
 set setup_slack [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
 set hold_slack [sta::worst_slack -min]
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/place_paths.rpt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $reports/place_ends.rpt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/place_paths.rpt
+
+# the 20 worst setup paths over all groups, by start and end point
+set paths {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+  lappend paths [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+set worst [open $reports/place_worst_paths.rpt w]
+puts $worst [format "%9s  %-58s %s" "slack ps" startpoint endpoint]
+foreach path [lrange [lsort -real -index 0 $paths] 0 19] {
+  puts $worst [format "%9.1f  %-58s %s" {*}$path]
+}
+close $worst
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
 report_design_area > $reports/place_area.rpt
 
 # congestion estimate from a trial global route
-set routable [check_routability -allow_congestion -report_file $reports/place_congestion.rpt]
+with_output_to_variable congestion {
+  set routable [check_routability -allow_congestion -report_file $reports/place_congestion.rpt]
+}
+puts $congestion
 
 set block [ord::get_db_block]
 set cells 0
@@ -40,4 +55,5 @@ puts $summary [format "setup_tns_ps %.1f" $setup_tns]
 puts $summary [format "setup_wns_less_margin_ps %.1f" [expr {$setup_slack - $setup_margin(place)}]]
 puts $summary [format "hold_wns_ps %.1f" $hold_slack]
 puts $summary "routable $routable"
+puts $summary "congestion [string trim $congestion]"
 close $summary

@@ -13,4 +13,5 @@ set pin_layer_vertical M5
 
 # scan
 set scan_enable_port scan_en
+set scan_control_ports {test_mode scan_en}
 set scan_exclude {*u_core_reset_sync* *u_apb_reset_sync*}
