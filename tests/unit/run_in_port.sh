@@ -1,0 +1,17 @@
+#!/bin/bash
+# Builds and runs the west port testbench.
+set -euo pipefail
+
+cd "$(dirname "$0")/../.."
+out=build/unit_store/in_port
+mkdir -p "$out"
+
+python3 tests/unit/gen_in_port.py --out "$out"
+verilator --binary --timing --assert -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+  --top-module tb_pbs_in_port -Mdir "$out/obj" \
+  tests/unit/tb_pbs_in_port.sv rtl/pbs_in_port.sv rtl/pbs_acc_store.sv \
+  rtl/pbs_sram_1p.sv rtl/pbs_clock_gate.sv \
+  tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram7_128x64.v \
+  tb/models/ICGx1_ASAP7_75t_R.sv > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
+"$out/obj/Vtb_pbs_in_port" +vectors="$out" | tee "$out/run.log"
+grep -q "^PASS" "$out/run.log"
