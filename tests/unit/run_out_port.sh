@@ -1,0 +1,16 @@
+#!/bin/bash
+# Builds and runs the east port testbench.
+set -euo pipefail
+
+cd "$(dirname "$0")/../.."
+out=build/unit_store/out_port
+mkdir -p "$out"
+
+verilator --binary --timing --assert -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+  --top-module tb_pbs_out_port -Mdir "$out/obj" \
+  tests/unit/tb_pbs_out_port.sv rtl/pbs_out_port.sv rtl/pbs_acc_store.sv \
+  rtl/pbs_sram_1p.sv rtl/pbs_clock_gate.sv \
+  tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram7_128x64.v \
+  tb/models/ICGx1_ASAP7_75t_R.sv > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
+"$out/obj/Vtb_pbs_out_port" | tee "$out/run.log"
+grep -q "^PASS" "$out/run.log"
