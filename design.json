@@ -6,40 +6,96 @@
     "rtl/pbs_reset_sync.sv",
     "rtl/pbs_sram_1p.sv",
     "rtl/pbs_rf_2p.sv",
-    "rtl/pbs_fft_rom.sv",
-    "rtl/pbs_fft.sv",
-    "rtl/pbs_mac.sv",
     "rtl/pbs_acc_store.sv",
-    "rtl/pbs_decomposer.sv",
-    "rtl/pbs_writeback.sv",
-    "rtl/pbs_in_port.sv",
-    "rtl/pbs_out_port.sv",
-    "rtl/pbs_key_port.sv",
-    "rtl/pbs_sequencer.sv",
     "rtl/pbs_apb_regs.sv",
+    "rtl/pbs_decomposer.sv",
+    "rtl/pbs_fft.sv",
+    "rtl/pbs_fft_cmul.sv",
+    "rtl/pbs_fft_const_cmul.sv",
+    "rtl/pbs_fft_csa.sv",
+    "rtl/pbs_fft_delay.sv",
+    "rtl/pbs_fft_digits.sv",
+    "rtl/pbs_fft_factors.sv",
+    "rtl/pbs_fft_frame.sv",
+    "rtl/pbs_fft_lane.sv",
+    "rtl/pbs_fft_rom.sv",
+    "rtl/pbs_fft_rows.sv",
+    "rtl/pbs_fft_sdf.sv",
+    "rtl/pbs_fft_twiddle.sv",
+    "rtl/pbs_fft_twist.sv",
+    "rtl/pbs_in_port.sv",
+    "rtl/pbs_key_port.sv",
+    "rtl/pbs_mac.sv",
+    "rtl/pbs_mac_product.sv",
+    "rtl/pbs_out_port.sv",
+    "rtl/pbs_sequencer.sv",
+    "rtl/pbs_writeback.sv",
     "rtl/pbs_core.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.7407, "target_ns": 0.7407},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "pbs_core_tb",
-    "files": ["tb/pbs_core_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/pbs_core_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/pbs_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pbs_core/setup.tcl", "sdc": ["constraints/pbs_core_func.sdc"]},
-  "goal": {"figure": "bench_ext_product_cycles", "claimed": 1536},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pbs_core/setup.tcl",
+    "sdc": [
+      "constraints/pbs_core_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ext_product_cycles",
+    "claimed": 1536
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
