@@ -5,6 +5,7 @@ DESIGN ?= pbs_core
 LANES ?= 2
 THREADS ?= 8
 PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 

@@ -5,5 +5,6 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(IMAGE_DEF)
 
-# cells, macros and keep-outs without the supply wires
-save_image -width 1400 -display_option {Nets/* false} $::env(IMAGE_PNG)
+# Cells, macros and keep-outs without the supply wires. Below about 5 pixels a micron the
+# viewer leaves the standard cells out of a large design.
+save_image -resolution 0.2 -display_option {Nets/* false} $::env(IMAGE_PNG)
