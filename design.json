@@ -60,6 +60,10 @@
   "bench": {
     "top": "pbs_core_tb",
     "files": [
+      "tb/pbs_tb_apb_master.sv",
+      "tb/pbs_tb_east_monitor.sv",
+      "tb/pbs_tb_key_network.sv",
+      "tb/pbs_tb_west_driver.sv",
       "tb/pbs_core_tb.sv"
     ],
     "inc": [
@@ -71,7 +75,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rot",
+      "+test=short",
+      "+test=single",
+      "+test=long",
+      "+test=stalls",
+      "+test=core_reset",
+      "+test=key_reset",
+      "+test=apb_reset",
+      "+test=min_reset",
+      "+test=apb"
     ]
   },
   "spec": "doc/spec.rst",
