@@ -217,6 +217,10 @@ module tb_pbs_apb_regs;
     core_rst_n = 1'b0;
     busy = 1'b0;
     table_writes = 0;
+    for (int i = 0; i < 256; i++) begin
+      table_model[0][i] = 64'd0;
+      table_model[1][i] = 64'd0;
+    end
     clear_pulses = 0;
     repeat (6) @(posedge apb_pclk);
     #1;
@@ -454,6 +458,44 @@ module tb_pbs_apb_regs;
       errors++;
     end
     $display("apb reset during an access done");
+
+    // the master drops a table write that waits behind a copy as its reset starts
+    writes_before = table_writes;
+    for (int offset = 0; offset < 6; offset++) begin
+      expect_write(TABLE_INDEX, 32'h005, 1'b0);
+      expect_write(TABLE_RE, 32'h1111_2222, 1'b0);
+      expect_write(STEPS, 32'd7, 1'b0);
+      fork
+        begin
+          apb_access(1'b1, TABLE_IM, 32'h3333_4444, value, error);
+        end
+        begin
+          repeat (offset + 1) @(posedge apb_pclk);
+          #1;
+          apb_presetn = 1'b0;
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          apb_pwdata = 32'd0;
+          repeat (4) @(posedge apb_pclk);
+          #1;
+          apb_presetn = 1'b1;
+        end
+      join_any
+      disable fork;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      while (apb_rst !== 1'b0) begin
+        @(posedge apb_pclk);
+      end
+      repeat (20) @(posedge apb_pclk);
+    end
+    for (int i = 0; i < 256; i++) begin
+      if (table_model[0][i] !== 64'd0 && table_model[0][i] !== 64'h3333_4444_1111_2222) begin
+        $display("FAIL table entry %0d holds %h after a dropped write", i, table_model[0][i]);
+        errors++;
+      end
+    end
+    $display("dropped table writes done: %0d reached the core", table_writes - writes_before);
 
     repeat (10) @(posedge apb_pclk);
     if (errors == 0) begin
