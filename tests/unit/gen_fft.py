@@ -10,8 +10,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 import pbs_model as pm  # noqa: E402
 
-# frame slots on the 256-cycle grid: F forward, I inverse, - empty
-SCHEDULE = "FFFFII-FFFFIIFFFF--II-F-I-IF"
+# frame slots on the 256-cycle grid: F forward, I inverse, - empty; the four empty slots let
+# the unit clock stop
+SCHEDULE = "FFFFII-FFFFIIFFFF----II-F-I-IF"
 
 
 def write_hex(path, values, digits):

@@ -83,7 +83,8 @@ module tb_pbs_fft;
       expect_valid = (slot >= 0 && slot < frames) ? kinds[slot][5] : 1'b0;
       expect_dir = expect_valid ? kinds[slot][4] : 1'b0;
       expect_tag = expect_valid ? kinds[slot][3:0] : 4'h0;
-      if (pre_history[3] != {out_valid, out_first, out_dir, out_tag, out_index}) begin
+      if ((pre_history[3][14] || out_valid)
+          && pre_history[3] != {out_valid, out_first, out_dir, out_tag, out_index}) begin
         errors++;
         if (errors < 10) $display("FAIL side-band at cycle %0d: pre %h, out %h", cycle, pre_history[3],
                                   {out_valid, out_first, out_dir, out_tag, out_index});
