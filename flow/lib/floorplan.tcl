@@ -49,6 +49,9 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 
 source $block_dir/pdn.tcl
 pdngen
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $stage_dir/reports/grid_$net.rpt
+}
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
