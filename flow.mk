@@ -112,7 +112,7 @@ CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 
 check-floorplan: $(STAGE_DIR)/4_detail_place.def
-	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan-report $(STAGE_DIR)/reports/floorplan.rpt \
+	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(STAGE_DIR)/1_floorplan.def \
 	--tech $(TECH_DIR)/tech.json --lef-dir $(KIT_LEF_DIR)
 
 check-tech: $(STAGE_DIR)/4_detail_place.def

@@ -18,6 +18,7 @@ ASPECT_TOLERANCE = 0.01
 ROW_HEIGHT = 0.27
 HALO = 1.9
 PIN_ROOM = 7.0
+GRID = 0.001
 SCAN_CHAINS = 16
 SCAN_EXCLUDED = ("*reset_sync*",)
 
@@ -74,14 +75,19 @@ def core_box(design):
             max(r[2] for r in design.rows), max(r[1] for r in design.rows) + ROW_HEIGHT]
 
 
-def check_outline(report, design, floorplan_report):
+def check_outline(report, design, floorplan, lef):
     width = design.die[2] - design.die[0]
     height = design.die[3] - design.die[1]
     aspect = width / height
     report.check("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE and width > height,
                  f"die {width:.2f} x {height:.2f} um, {aspect:.3f}:1 east-west (target {ASPECT}:1)")
-    figures = dict(line.split(None, 1) for line in open(floorplan_report) if line.strip())
-    utilization = float(figures["utilization_pct"])
+    core = core_box(floorplan)
+    area = 0.0
+    for cell, _ in floorplan.components.values():
+        master = lef.get(cell)
+        if master is not None and not master.cell_class.startswith(("CORE WELLTAP", "ENDCAP")):
+            area += master.width * master.height
+    utilization = 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
     report.check("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
                  f"{utilization:.2f}% of the core at the floorplan, macros included (target {UTILIZATION_PCT}%)")
 
@@ -108,7 +114,8 @@ def check_macros(report, design, boxes, core):
             "north": [box[0], box[3], box[2], box[3] + PIN_ROOM],
             "south": [box[0], box[1] - PIN_ROOM, box[2], box[1]],
         }[side]
-        if front[0] < core[0] or front[1] < core[1] or front[2] > core[2] or front[3] > core[3]:
+        if (front[0] < core[0] - GRID or front[1] < core[1] - GRID
+                or front[2] > core[2] + GRID or front[3] > core[3] + GRID):
             facing_out.append(f"{name} ({side})")
         elif any(overlap(front, other[2]) for other_name, other in boxes.items() if other_name != name):
             blocked.append(f"{name} ({side})")
@@ -212,7 +219,7 @@ def check_scan(report, design, lef):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
-    parser.add_argument("--floorplan-report", required=True)
+    parser.add_argument("--floorplan", required=True, help="layout at the floorplan, before the scan swap")
     parser.add_argument("--tech", required=True, help="tech.json of the technology set-up")
     parser.add_argument("--lef-dir", required=True)
     args = parser.parse_args()
@@ -224,7 +231,7 @@ def main():
     core = core_box(design)
 
     report = Report()
-    check_outline(report, design, args.floorplan_report)
+    check_outline(report, design, read_def(args.floorplan), lef)
     check_macros(report, design, boxes, core)
     check_pins(report, design)
     check_layers(report, design, tech)
