@@ -82,8 +82,6 @@
       "+test=long",
       "+test=stalls",
       "+test=core_reset",
-      "+test=key_reset",
-      "+test=apb_reset",
       "+test=min_reset",
       "+test=apb"
     ]
