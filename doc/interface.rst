@@ -142,8 +142,15 @@ dropped word, so that the sender can go on to the GGSW that the core needs.
 
 ``key_receiver_up`` is 1 while the core is out of reset. While ``key_sender_up`` is 0 the core
 grants no credit, forgets the credits it has granted, abandons a half that is partly written and
-drops every word; the GGSW it needs next is unchanged. The sender is expected to forget its credits
-while ``key_receiver_up`` is 0.
+drops every word; the GGSW it needs next is unchanged. Because ``key_credit`` is registered, one
+credit can still appear in the first cycle after ``key_sender_up`` falls; the sender drops it. The
+sender is expected to forget its credits while ``key_receiver_up`` is 0.
+
+Right after a reset both halves are free, so the core grants 2,048 credits. A ``key_first`` in the
+middle of a GGSW abandons the partly written half and is judged as a new word 0. A word that
+arrives with no credit outstanding is dropped without a new credit. The network's S, the length of
+its cyclic key stream, must equal the ``STEPS`` value of the batch in progress; between batches the
+core follows ``STEPS`` as configured.
 
 APB registers
 =============
@@ -177,8 +184,9 @@ core is in reset completes with ``apb_pslverr`` = 1.
      - ``STATUS``
      - RO, core
      -
-     - [0] ``BUSY`` (a ciphertext is loaded or a step is in flight), [7:4] loaded ciphertexts,
-       [9:8] key halves complete, [31:16] batches finished, modulo 2^16
+     - [0] ``BUSY`` (a ciphertext is loaded or a step is in flight); [7:4] one bit for each
+       ciphertext held (loaded, in flight, finished or being sent); [9:8] one bit for each key half
+       that holds a complete GGSW; [31:16] batches finished, modulo 2^16
    * - 0x00C
      - ``ROTATION``
      - RO, core
@@ -223,7 +231,10 @@ core is in reset completes with ``apb_pslverr`` = 1.
      - [3:0] ``LANES``, [31:4] fixed
 
 A write to ``TABLE_IM`` while ``CTRL.ENABLE`` is 1 or ``STATUS.BUSY`` is 1 completes with
-``apb_pslverr`` and writes nothing, since both tables are read in every slot. ``CTRL`` and
+``apb_pslverr`` and writes nothing, since both tables are read in every slot. A ``TABLE_IM`` write
+that a core reset cuts also completes with ``apb_pslverr``; its entry may or may not have been
+written, and ``TABLE_INDEX`` moves only on a write that completes without error, so a retry
+writes the same entry again. ``CTRL`` and
 ``STEPS`` are copied to the core after each write to either. A change of ``STEPS`` takes effect
 at the next batch; clearing ``ENABLE`` lets running slots finish and starts no new one.
 
@@ -248,7 +259,10 @@ Resets
        running batch goes on. An APB access in progress is dropped.
 
 Both resets take effect two cycles of their own clock after the pin falls and end two cycles after
-it rises. From the cycle in which the core reset takes effect until the cycle after it ends,
+it rises: for a pin first sampled low at rising edge k, the domain is in reset from edge k + 2.
+Core registers read over APB answer with ``apb_pslverr`` until the APB side has seen the core
+reset end, which takes up to three ``apb_pclk`` cycles after the core's own release, and the
+configuration is then copied to the core before any other core access completes. From the cycle in which the core reset takes effect until the cycle after it ends,
 ``in_ready``, ``out_valid`` and ``key_credit`` are 0, ``key_receiver_up`` is 0, and no transfer is
 accepted. The clock of each domain must run during its reset. The minimum lengths cover the two
 synchronizer cycles, the clock gates' latch cycle and the handshake between the clocks.

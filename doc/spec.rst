@@ -285,12 +285,14 @@ is complete in the key buffer, its previous step's write-back has finished, and 
 set. With nothing to run and no inverse pending the engine waits, and the next slot starts on the
 next frame boundary. Ciphertexts that a batch doesn't have (slot index n and above) are skipped.
 With fewer than three ciphertexts the write-back of a ciphertext is still in progress when its
-next slot would start, so idle slots are inserted: a batch of one ciphertext takes a step every
-three slots, and a batch of two takes two steps every three slots.
+next slot would start, so the engine waits. Because it waits frame by frame rather than slot by
+slot, a batch of one ciphertext takes a step every 3,584 cycles (2 1/3 slots), as the
+``PRODUCT_CYCLES`` register shows.
 
 A ciphertext's step runs from its first accumulator read, 16 cycles before its slot, to its last
 write-back in the next slot. The step latency is 16 + 1,536 + 1,024 + 512 + L + W cycles, where L
-is the transform latency and W the write-back depth; it must stay under 4,000 cycles.
+is the transform latency and W the write-back depth; it must stay under 4,000 cycles. The
+testbench's workload run reads 3,372 cycles from ``STEP_LATENCY_MAX``.
 
 A batch starts at a rotation boundary once the previous batch has finished its last rotation.
 A finished ciphertext is sent east, and the next batch's ciphertext for that slot is taken from
