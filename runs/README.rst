@@ -1,0 +1,41 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Slack is at the SS corner in mode ``func`` with 5% OCV
+and the specification's uncertainty, before clock-tree synthesis unless the stage says otherwise.
+Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - stage reached
+     - cells
+     - area (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+   * - `trial synthesis <r01_trial_synthesis.rst>`_
+     - c27f0b4
+     - synthesis
+     - 224,731
+     - 26,801
+     - -287 (estimate)
+     -
+     -
+     -
+     -
+   * - `first placement <r02_first_placement.rst>`_
+     - c70d730
+     - detailed placement
+     - 247,217
+     - 31,410
+     - -79.5
+     - -2,579
+     - +23.8
+     - routable, 1% over 100%
+     -
