@@ -1,0 +1,92 @@
+=================
+Integration notes
+=================
+
+The die carries 32 copies of ``pbs_core``. Each is a hard macro with its own clock tree, its
+supply pins on M9 and its signal pins on the edges named below. This note gives what the top
+level must provide and what it may rely on; the port behaviour itself is in *toliara-pbs
+interface*.
+
+Placement and routing at the top
+=================================
+
+* The block routes signals on M1 to M7. One M7 track in three is left free for the top's buses
+  between cores; to line them up, place every copy at an x coordinate that is a multiple of
+  0.192 um. M8 and M9 carry power only.
+* Pins: the west stream (``in_``) on the west edge, the east stream (``out_``) on the east edge,
+  the key stream (``key_``) on the north edge, APB, clocks, resets and scan on the south edge.
+* The block's supply pins are its M9 straps (0.8 um wide, 10 um pitch). The top's bumps land on
+  them directly.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - requirement
+   * - ``core_clk``
+     - 740.7 ps; the port budgets count from the mean clock arrival at the block's port registers,
+       so the top balances to that arrival
+   * - ``apb_pclk``
+     - 10 ns, asynchronous to ``core_clk``
+   * - ``core_rst_n``, ``apb_presetn``
+     - asynchronous inputs, each synchronized inside the block in its own domain; minimum lengths
+       in the interface description; the clock of the domain must run during its reset
+
+Port budgets
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input and output delay
+     - reference
+   * - ``in_*``
+     - 300 ps
+     - ``core_clk``
+   * - ``key_*``
+     - 400 ps (far trunk of the key broadcast network)
+     - ``core_clk``
+   * - ``out_*``
+     - 330 ps
+     - ``core_clk``
+   * - ``apb_*``
+     - 4 ns
+     - ``apb_pclk``
+   * - ``scan_in``, ``scan_out``
+     - 4 ns in mode ``shift``
+     - the clock of the chain
+
+Each port is driven by the equivalent of a BUFx4_ASAP7_75t_R and loads 4 fF.
+
+Neighbours
+==========
+
+* The key broadcast network must send BK_0 to BK_{S-1} cyclically with ``key_index`` on word 0 of
+  each GGSW, send only against credits, forget its credits while ``key_receiver_up`` is 0, and
+  hold ``key_sender_up`` at 0 while it is in reset. Its S must equal the core's ``STEPS``.
+* The key-switch block must send each batch in the order of the interface description, with
+  ``in_count`` on the first word. A reset of the key-switch block alone must be followed by a core
+  reset, because the west stream has no marker that restarts a batch in its middle.
+* Sample extraction may hold ``out_ready`` low for any time; the core then waits without losing
+  its place.
+
+Scan
+====
+
+Sixteen chains: ``scan_in[k]`` to ``scan_out[k]`` for k = 0 to 14 on ``core_clk``, and chain 15
+on ``apb_pclk``. In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run
+at 10 ns. The ASAP7 scan flip-flop has only an inverted output, so a chain inverts its data an
+odd or even number of times; the pattern generator reads the chain's parity from the netlist.
+
+Power
+=====
+
+The static IR-drop analysis of the block feeds each rail at the die's bump positions, not along
+every strap. The bumps form a 50 um grid over the die, VDD and VSS alternating along each row and
+from row to row, with the first bump 25 um from the block's south-west corner; each bump is a
+16 um pad whose footprint lands on the M9 straps of its net beneath it. The block's total power
+and its density in W/mm2 come from the first whole sign-off run and are added here then.
