@@ -291,7 +291,8 @@ slot, a batch of one ciphertext takes a step every 3,584 cycles (2 1/3 slots), a
 
 A ciphertext's step runs from its first accumulator read, 16 cycles before its slot, to its last
 write-back in the next slot. The step latency is 16 + 1,536 + 1,024 + 512 + L + W cycles, where L
-is the transform latency and W the write-back depth; it must stay under 4,000 cycles. The
+is the transform latency (282 cycles) and W the write-back depth (2 cycles); it must stay under
+4,000 cycles. The
 testbench's workload run reads 3,372 cycles from ``STEP_LATENCY_MAX``.
 
 A batch starts at a rotation boundary once the previous batch has finished its last rotation.

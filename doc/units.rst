@@ -53,8 +53,12 @@ Transform engine ``pbs_fft``
      - output element ``out_index`` of each lane (forward: X; inverse: untwisted value), same
        layout as ``inv_data``; ``out_dir`` 1 for an inverse frame
 
-A frame leaves exactly ``LATENCY`` cycles after it entered (a localparam of ``pbs_fft``, also
-written in the specification). ``fwd_valid`` and ``inv_valid`` are never 1 in the same cycle.
+A frame leaves exactly ``LATENCY`` = 282 cycles after it entered (a localparam of ``pbs_fft``).
+``fwd_valid`` and ``inv_valid`` are never 1 in the same cycle. The frame grid of ``pbs_fft`` counts
+from the reset: the first cycle after ``rst`` is grid cycle 0, and the transform fetches a frame's
+first twist factors 9 cycles before the frame arrives, so a frame must start on the grid (an
+assertion checks it). For an inverse frame ``out_data`` carries bits [11:0] of each untwisted part
+and zeros above, since the write-back uses no more.
 
 MAC ``pbs_mac``
 ===============
