@@ -64,7 +64,8 @@ are the ``+test=NAME`` entries of the top-level testbench.
      - high
      - ``key_first``, ``key_index``, the two up levels; both sides forget credits while the other
        is down; the core drops words until the GGSW it needs.
-     - bench ``key_reset`` and ``core_reset`` (mid-GGSW)
+     - bench ``single`` (the network's own reset inside a GGSW and during a refill) and ``core_reset``
+       (mid-GGSW)
    * - R8
      - A core reset in mid-accumulator misaligns every later batch; a synchronously reset ready
        still completes a transfer at the reset's first edge.
@@ -105,7 +106,7 @@ are the ``+test=NAME`` entries of the top-level testbench.
      - high
      - ``key_index`` beside ``key_first``; the core drops words (granting fresh credits) until
        the GGSW it needs, and refills a partly written half from word 0.
-     - bench ``core_reset`` and ``key_reset`` with a network that keeps its cyclic position
+     - bench ``core_reset`` and ``single`` with a network that keeps its cyclic position
    * - S3
      - A batch of fewer than four ciphertexts can't be told from a full one on the untagged west
        stream.
