@@ -83,7 +83,13 @@ $(STAGE_DIR)/.global_place.sum: $(STAGE_DIR)/2_scan.def FORCE
 $(STAGE_DIR)/3_global_place.def: $(STAGE_DIR)/.global_place.sum
 	$(STAGE_ENV) $(PNR) flow/lib/place_global.tcl > $(STAGE_DIR)/global_place.log 2>&1
 
-$(STAGE_DIR)/.detail_place.sum: $(STAGE_DIR)/3_global_place.def FORCE
+$(STAGE_DIR)/.scan_chains.sum: $(STAGE_DIR)/3_global_place.def FORCE
+	$(call checksums,$< $(INIT_FILES) flow/lib/scan_stitch.tcl,)
+
+$(STAGE_DIR)/3_scan_chains.def: $(STAGE_DIR)/.scan_chains.sum
+	$(STAGE_ENV) $(PNR) flow/lib/scan_stitch.tcl > $(STAGE_DIR)/scan_stitch.log 2>&1
+
+$(STAGE_DIR)/.detail_place.sum: $(STAGE_DIR)/3_scan_chains.def FORCE
 	$(call checksums,$< $(INIT_FILES) flow/lib/place_detail.tcl,)
 
 $(STAGE_DIR)/4_detail_place.def: $(STAGE_DIR)/.detail_place.sum

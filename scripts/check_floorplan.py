@@ -19,7 +19,7 @@ ROW_HEIGHT = 0.27
 HALO = 1.9
 PIN_ROOM = 7.0
 GRID = 0.001
-SCAN_CHAINS = 16
+SCAN_CLOCKS = ["core_clk"] * 15 + ["apb_pclk"]
 SCAN_EXCLUDED = ("*reset_sync*",)
 
 PIN_SIDES = [
@@ -166,34 +166,137 @@ def check_layers(report, design, tech):
                  f"{kept} of {full} M7 tracks kept for the block, every third left to the top level")
 
 
-def enable_source(design, pin_nets, drivers, net):
-    """The port that drives a net through buffers and an even number of inverters, or None."""
-    inverted = False
-    for _ in range(64):
-        inst, pin = drivers.get(net, (None, None))
-        if inst == "PIN":
-            return None if inverted else pin
-        cell = design.components.get(inst, (None,))[0]
-        if cell is None or not re.match(r"(BUFx|HB\d|INVx|CKINVDCx)", cell):
-            return None
-        inverted ^= cell.startswith(("INV", "CKINV"))
-        net = pin_nets.get((inst, "A"))
+REPEATER = re.compile(r"(BUFx|HB\d|INVx|CKINVDCx)")
+
+
+class Netlist:
+    """Pins, drivers and loads of the layout's nets, as the scan checks walk them."""
+
+    def __init__(self, design, lef):
+        self.design = design
+        self.pin_nets = {}
+        self.drivers = {}
+        self.loads = {}
+        self.inst_nets = {}
+        for net, pins in design.nets.items():
+            for inst, pin in pins:
+                self.pin_nets[(inst, pin)] = net
+                self.inst_nets.setdefault(inst, []).append(net)
+                if inst == "PIN":
+                    if design.pins.get(pin, {}).get("direction") == "INPUT":
+                        self.drivers[net] = (inst, pin)
+                    else:
+                        self.loads.setdefault(net, []).append((inst, pin))
+                    continue
+                master = lef.get(self.cell(inst))
+                direction = master.pins.get(pin, {}).get("direction") if master else None
+                if direction == "OUTPUT":
+                    self.drivers[net] = (inst, pin)
+                else:
+                    self.loads.setdefault(net, []).append((inst, pin))
+
+    def cell(self, inst):
+        return self.design.components.get(inst, ("",))[0]
+
+    def output(self, inst):
+        for pin in ("Y", "GCLK", "QN"):
+            if (inst, pin) in self.pin_nets:
+                return self.pin_nets[(inst, pin)]
+        return None
+
+    def source(self, net):
+        """The driver of a net behind buffers and inverters, and whether an odd number of inverters lies between."""
+        inverted = False
+        for _ in range(64):
+            inst, pin = self.drivers.get(net, (None, None))
+            if inst is None or inst == "PIN" or not REPEATER.match(self.cell(inst)):
+                return inst, pin, inverted
+            inverted ^= self.cell(inst).startswith(("INV", "CKINV"))
+            net = self.pin_nets.get((inst, "A"))
+        return None, None, inverted
+
+
+def clocks_of_flops(netlist, clock_ports):
+    """Clock port of every flop, traced through clock buffers, inverters and gates."""
+    clock_of = {}
+    for port in clock_ports:
+        frontier = [netlist.design.pins[port]["net"]] if port in netlist.design.pins else []
+        seen = set(frontier)
+        while frontier:
+            net = frontier.pop()
+            for inst, pin in netlist.loads.get(net, []):
+                cell = netlist.cell(inst)
+                if re.match(r"(DFF|SDF)", cell) and pin == "CLK":
+                    clock_of[inst] = port
+                elif re.match(r"(BUFx|CKINVDCx|INVx|ICGx)", cell) and pin in ("A", "CLK"):
+                    out = netlist.output(inst)
+                    if out and out not in seen:
+                        seen.add(out)
+                        frontier.append(out)
+    return clock_of
+
+
+def crossing_source(netlist, clock_of, flop):
+    """A flop of another clock in the logic before the flop's data pin, or None."""
+    seen = set()
+    frontier = [netlist.pin_nets.get((flop, "D"))]
+    while frontier:
+        inst, _ = netlist.drivers.get(frontier.pop(), (None, None))
+        if inst is None or inst == "PIN" or inst in seen:
+            continue
+        seen.add(inst)
+        if inst in clock_of:
+            if clock_of[inst] != clock_of.get(flop):
+                return inst
+            continue
+        cell = netlist.cell(inst)
+        if re.match(r"(DFF|SDF|fake)", cell):
+            continue
+        frontier.extend(netlist.inst_nets.get(inst, []))
     return None
 
 
-def check_scan(report, design, lef):
-    pin_nets = {}
-    drivers = {}
-    for net, pins in design.nets.items():
-        for inst, pin in pins:
-            pin_nets[(inst, pin)] = net
-            if inst == "PIN":
-                if design.pins.get(pin, {}).get("direction") == "INPUT":
-                    drivers[net] = (inst, pin)
-                continue
-            master = lef.get(design.components.get(inst, ("",))[0])
-            if master is not None and master.pins.get(pin, {}).get("direction") == "OUTPUT":
-                drivers[net] = (inst, pin)
+def trace_chain(netlist, chain):
+    """Flops from scan_in[chain] to scan_out[chain], following QN to SI through repeaters."""
+    port = f"scan_in[{chain}]"
+    if port not in netlist.design.pins:
+        return [], f"no port {port}"
+    net = netlist.design.pins[port]["net"]
+    flops = []
+    seen = set()
+    while True:
+        ahead = []
+        frontier = [net]
+        while frontier:
+            current = frontier.pop()
+            for inst, pin in netlist.loads.get(current, []):
+                if inst == "PIN":
+                    if pin.startswith("scan_out["):
+                        ahead.append(("PIN", pin))
+                elif pin == "SI":
+                    ahead.append((inst, pin))
+                elif pin == "A" and REPEATER.match(netlist.cell(inst)):
+                    out = netlist.output(inst)
+                    if out:
+                        frontier.append(out)
+        if len(ahead) != 1:
+            return flops, f"{len(ahead)} scan loads after {flops[-1] if flops else port}"
+        inst, pin = ahead[0]
+        if inst == "PIN":
+            if pin != f"scan_out[{chain}]":
+                return flops, f"ends on {pin}"
+            return flops, None
+        if inst in seen:
+            return flops, f"loops at {inst}"
+        seen.add(inst)
+        flops.append(inst)
+        net = netlist.pin_nets.get((inst, "QN"))
+        if net is None:
+            return flops, f"{inst} drives nothing"
+
+
+def check_scan(report, design, lef, clock_ports):
+    netlist = Netlist(design, lef)
     plain = []
     scan = []
     for name, (cell, _) in design.components.items():
@@ -201,19 +304,68 @@ def check_scan(report, design, lef):
             if any(re.fullmatch(p.replace("*", ".*"), name) for p in SCAN_EXCLUDED):
                 continue
             (scan if cell.startswith("SDFH") else plain).append(name)
-    unenabled = [name for name in scan
-                 if enable_source(design, pin_nets, drivers, pin_nets.get((name, "SE"))) != "scan_en"]
+    unenabled = []
+    for name in scan:
+        inst, pin, inverted = netlist.source(netlist.pin_nets.get((name, "SE")))
+        if inst != "PIN" or pin != "scan_en" or inverted:
+            unenabled.append(name)
     report.check("scan flops", not plain and not unenabled,
                  f"{len(scan)} scan flops with SE from scan_en, {len(plain)} plain flops outside the synchronizers"
                  + (f"; SE not from scan_en: {len(unenabled)}" if unenabled else ""))
-    chained = {inst for pins in design.nets.values() for inst, pin in pins if pin == "SI"}
-    if not chained:
-        print(f"note  scan chains: not stitched yet ({SCAN_CHAINS} chains follow global placement)")
+
+    repeaters = 0
+    widest = 0
+    frontier = [design.pins["scan_en"]["net"]] if "scan_en" in design.pins else []
+    port_loads = len(netlist.loads.get(frontier[0], [])) if frontier else 0
+    while frontier:
+        net = frontier.pop()
+        loads = netlist.loads.get(net, [])
+        widest = max(widest, len(loads))
+        for inst, pin in loads:
+            if inst != "PIN" and pin == "A" and REPEATER.match(netlist.cell(inst)):
+                repeaters += 1
+                frontier.append(netlist.output(inst))
+    report.check("scan enable tree", port_loads == 1 and repeaters > 0,
+                 f"scan_en drives {port_loads} cell, then {repeaters} buffers and inverters reach its loads,"
+                 f" at most {widest} on a net")
+
+    if not any(pin == "SI" for pins in design.nets.values() for _, pin in pins):
+        print(f"note  scan chains: not stitched yet ({len(SCAN_CLOCKS)} chains follow global placement)")
         return
-    heads = [name for name in design.pins if re.fullmatch(r"scan_in\[\d+\]", name)
-             and any(pin == "SI" for _, pin in design.nets.get(design.pins[name]["net"], []))]
-    report.check("scan chains", len(heads) == SCAN_CHAINS and len(chained) == len(scan),
-                 f"{len(heads)} chains from scan_in, {len(chained)} of {len(scan)} flops stitched")
+    clock_of = clocks_of_flops(netlist, clock_ports)
+    chained = {}
+    faults = []
+    lengths = {}
+    for chain, clock in enumerate(SCAN_CLOCKS):
+        flops, fault = trace_chain(netlist, chain)
+        if fault:
+            faults.append(f"chain {chain}: {fault}")
+        lengths[chain] = len(flops)
+        others = sorted({clock_of.get(flop, "no clock") for flop in flops} - {clock})
+        if others:
+            faults.append(f"chain {chain} on {clock} holds flops of {', '.join(others)}")
+        for flop in flops:
+            chained[flop] = chained.get(flop, 0) + 1
+        if flops and crossing_source(netlist, clock_of, flops[-1]):
+            faults.append(f"chain {chain} ends on {flops[-1]}, which takes data from another clock")
+    held = [name for name in chained if any(re.fullmatch(p.replace("*", ".*"), name) for p in SCAN_EXCLUDED)]
+    if held:
+        faults.append(f"{len(held)} reset synchronizer flops in chains, such as {held[0]}")
+    missing = [name for name in scan if name not in chained]
+    twice = [name for name, count in chained.items() if count > 1]
+    if missing:
+        faults.append(f"{len(missing)} scan flops in no chain, such as {missing[0]}")
+    if twice:
+        faults.append(f"{len(twice)} flops in two chains")
+    report.check("scan chains", not faults,
+                 f"{len(SCAN_CLOCKS)} chains from scan_in to scan_out, {len(chained)} of {len(scan)} flops"
+                 + (f"; {'; '.join(faults[:4])}" if faults else ""))
+
+    for clock in sorted(set(SCAN_CLOCKS)):
+        counts = [lengths[chain] for chain, owner in enumerate(SCAN_CLOCKS) if owner == clock]
+        report.check(f"chain lengths on {clock}", max(counts) - min(counts) <= 1,
+                     f"{len(counts)} chains of {min(counts)} to {max(counts)} flops")
+    print("note  scan chains: every flop passes on QN, so each chain inverts at every stage")
 
 
 def main():
@@ -235,7 +387,7 @@ def main():
     check_macros(report, design, boxes, core)
     check_pins(report, design)
     check_layers(report, design, tech)
-    check_scan(report, design, lef)
+    check_scan(report, design, lef, sorted(set(SCAN_CLOCKS)))
     print(f"check_floorplan: {report.misses} misses")
     sys.exit(1 if report.misses else 0)
 

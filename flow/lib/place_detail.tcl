@@ -1,5 +1,5 @@
 source flow/lib/init.tcl
-open_stage $stage_dir/3_global_place.def
+open_stage $stage_dir/3_scan_chains.def
 source flow/lib/supplies.tcl
 
 estimate_parasitics -placement

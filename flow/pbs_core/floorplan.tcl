@@ -92,7 +92,19 @@ foreach inst [$block getInsts] {
 set_io_pin_constraint -pin_names [pin_names {in_*}] -region left:*
 set_io_pin_constraint -pin_names [pin_names {out_*}] -region right:*
 set_io_pin_constraint -pin_names [pin_names {key_*}] -region top:*
-set_io_pin_constraint -pin_names [pin_names {apb_* test_mode scan_* core_clk core_rst_n}] -region bottom:*
-foreach bus {in_data out_data key_data apb_paddr apb_pwdata apb_prdata scan_in scan_out} {
+set_io_pin_constraint -pin_names [pin_names {apb_* test_mode scan_en core_clk core_rst_n}] -region bottom:*
+foreach bus {in_data out_data key_data apb_paddr apb_pwdata apb_prdata} {
   set_io_pin_constraint -group -order -pin_names [pin_names $bus\[*\]]
 }
+
+# Scan ports in pairs. The core_clk chains are stitched by location in strips of the core, so
+# pair k takes the k-th of equal stretches of the south edge. The apb_pclk chain's pair may go
+# anywhere on that edge, as the APB pins do.
+set die_w [ord::dbu_to_microns [[$block getDieArea] dx]]
+set core_chains [dict get $scan_chains core_clk]
+set stretch [expr {$die_w / $core_chains}]
+for {set k 0} {$k < $core_chains} {incr k} {
+  set_io_pin_constraint -pin_names [list "$scan_in_bus\[$k\]" "$scan_out_bus\[$k\]"] \
+    -region bottom:[format %.2f [expr {$k * $stretch}]]-[format %.2f [expr {($k + 1) * $stretch}]]
+}
+set_io_pin_constraint -pin_names [list "$scan_in_bus\[$core_chains\]" "$scan_out_bus\[$core_chains\]"] -region bottom:*
