@@ -57,10 +57,23 @@ set turned(R180) {west east east west south north north south}
 set turned(R90) {west south south east east north north west}
 set turned(R270) {west north north east east south south west}
 
+# The move, less than a track, that puts a pin at position on a track of layer along axis,
+# keeping the macro's span from low to high inside the core.
+proc track_move {position layer axis low high core_low core_high} {
+  lassign [track_grid $layer $axis] origin step
+  set shift [expr {[snap [expr {$position - $origin}] $step] + $origin - $position}]
+  foreach move [list $shift [expr {$shift - $step}] [expr {$shift + $step}]] {
+    if {$low + $move >= $core_low && $high + $move <= $core_high} {
+      return $move
+    }
+  }
+  return $shift
+}
+
 # Places a macro with its lower-left corner at x y (core coordinates) and its pin edge toward
-# side, then moves it by less than a track so that its pins sit on the tracks that reach them,
-# M4 for pins on an upright edge and M5 for pins on a level one. A soft blockage of depth
-# keeps global placement out of the space in front of the pins.
+# side, then moves it by less than a track so that its pins sit on M4 tracks, their own layer.
+# Pins on a level edge also sit on M5 tracks. A soft blockage of depth keeps global placement
+# out of the space in front of the pins.
 proc place_facing {name x y side depth} {
   global turned
   set block [ord::get_db_block]
@@ -89,33 +102,14 @@ proc place_facing {name x y side depth} {
       break
     }
   }
-  if {$side in {east west}} {
-    lassign [track_grid M4 Y] origin step
-    set pin_at [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-  } else {
-    lassign [track_grid M5 X] origin step
-    set pin_at [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-  }
-  set shift [expr {[snap [expr {$pin_at - $origin}] $step] + $origin - $pin_at}]
   set box [$inst getBBox]
-  foreach move [list $shift [expr {$shift - $step}] [expr {$shift + $step}]] {
-    if {$side in {east west}} {
-      set low [expr {[ord::dbu_to_microns [$box yMin]] + $move}]
-      set high [expr {[ord::dbu_to_microns [$box yMax]] + $move}]
-      set inside [expr {$low >= [ord::dbu_to_microns [$core yMin]] && $high <= [ord::dbu_to_microns [$core yMax]]}]
-    } else {
-      set low [expr {[ord::dbu_to_microns [$box xMin]] + $move}]
-      set high [expr {[ord::dbu_to_microns [$box xMax]] + $move}]
-      set inside [expr {$low >= [ord::dbu_to_microns [$core xMin]] && $high <= [ord::dbu_to_microns [$core xMax]]}]
-    }
-    if {$inside} {
-      break
-    }
-  }
-  if {$side in {east west}} {
-    set y [expr {$y + $move}]
-  } else {
-    set x [expr {$x + $move}]
+  set y [expr {$y + [track_move [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]] M4 Y \
+    [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]] \
+    [ord::dbu_to_microns [$core yMin]] [ord::dbu_to_microns [$core yMax]]]}]
+  if {$side in {north south}} {
+    set x [expr {$x + [track_move [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] M5 X \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+      [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core xMax]]]}]
   }
   $inst setPlacementStatus UNPLACED
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
@@ -130,6 +124,20 @@ proc place_facing {name x y side depth} {
   }
   set blockage [odb::dbBlockage_create $block {*}$area]
   $blockage setSoft
+
+  # On an upright edge, an M5 blockage over the pins, two tracks deep into the macro, keeps the
+  # router from landing vias on them: the M4 landing comes too near the macro's obstruction,
+  # which on the fakeregfiles stops 0.1 um inside the edge. The pins are then reached along M4.
+  if {$side ni {east west}} {
+    return
+  }
+  set reach [ord::microns_to_dbu [expr {2 * [lindex [track_grid M5 X] 1]}]]
+  if {$side eq "east"} {
+    set strip [list [expr {[$box xMax] - $reach}] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    set strip [list [$box xMin] [$box yMin] [expr {[$box xMin] + $reach}] [$box yMax]]
+  }
+  odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M5] {*}$strip
 }
 
 proc macro_size {name} {

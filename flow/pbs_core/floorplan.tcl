@@ -9,19 +9,25 @@ set core_h [ord::dbu_to_microns [$core dy]]
 set channel 18.0
 set front [expr {$channel / 2.0}]
 
-# Accumulator store: the west strip. Each ciphertext's bank pair lies on its side and faces one
-# level channel that opens east onto the decomposer, the write-back and the port logic.
+# Every macro stands upright. The kit's macros have their pins on M4 at one edge, inside an M4
+# obstruction, so a pin on a level edge is reached only by a via whose M4 landing overlaps the
+# obstruction, and the router leaves a short at every such pin.
+
+# Accumulator store: two rows of four banks, at the west ends of the north and south edges,
+# with the west port and the decomposer between them. Each ciphertext's bank pair faces one
+# upright channel that opens toward the middle of the core.
 set acc_banks [macros_like *u_acc_store*bank*]
 lassign [macro_size [lindex $acc_banks 0]] bank_w bank_h
-set pair_h [expr {2 * $bank_w + $channel}]
-set stack_h [expr {4 * $pair_h + 3 * 2 * $macro_halo}]
-set y [snap [expr {($core_h - $stack_h) / 2.0}] 0.27]
-foreach {lower upper} $acc_banks {
-  place_facing $lower 0 $y north $front
-  place_facing $upper 0 [expr {$y + $bank_w + $channel}] south $front
-  set y [expr {$y + $pair_h + 2 * $macro_halo}]
+set acc_pair_w [expr {2 * $bank_w + $channel}]
+foreach {row_y banks} [list 0 [lrange $acc_banks 0 3] [expr {$core_h - $bank_h}] [lrange $acc_banks 4 7]] {
+  set x 0
+  foreach {left right} $banks {
+    place_facing $left $x $row_y east $front
+    place_facing $right [expr {$x + $bank_w + $channel}] $row_y west $front
+    set x [expr {$x + $acc_pair_w + 2 * $macro_halo}]
+  }
 }
-set acc_east [expr {$bank_h + $macro_halo}]
+set acc_east [expr {$x - $macro_halo}]
 
 # Key double buffer: a row along the north edge above the MAC. Banks face each other in pairs
 # across upright channels that open south.
@@ -29,7 +35,9 @@ set key_banks [macros_like *u_key_port*bank*]
 lassign [macro_size [lindex $key_banks 0]] key_w key_h
 set pair_w [expr {2 * $key_w + $channel}]
 set x [expr {$core_w - 4 * $pair_w - 3 * 2 * $macro_halo}]
-set key_west $x
+if {$x < $acc_east + $macro_halo} {
+  error "floorplan: the key row reaches the accumulator store"
+}
 set key_south [expr {$core_h - $key_h}]
 foreach {left right} $key_banks {
   place_facing $left $x $key_south east $front
@@ -66,20 +74,18 @@ foreach {left right} [concat [macros_like *u_fft*delay* fakeregfile_128x64] [mac
   place_facing $right [expr {$middle + $channel / 2.0}] $y west $front
 }
 
-# Digit buffer and tables: on their sides along the south edge, pins north. The digit buffer
-# sits beside the decomposer, the tables under the transform and near the APB pins.
+# Digit buffer and tables: facing pairs along the south edge, the digit buffer beside the
+# decomposer and the accumulator store, the tables under the transform and near the APB pins.
 set x [expr {$acc_east + $macro_halo}]
-foreach digit [macros_like *u_decomposer*digit*] {
-  lassign [macro_size $digit] digit_w digit_h
-  place_facing $digit $x 0 north $front
-  set x [expr {$x + $digit_h + 2 * $macro_halo}]
-}
-set x [expr {$middle + $channel}]
-foreach table [macros_like *u_fft*table*] {
-  lassign [macro_size $table] table_w table_h
-  place_facing $table $x 0 north $front
-  set x [expr {$x + $table_h + 2 * $macro_halo}]
-}
+lassign [macros_like *u_decomposer*digit*] left right
+lassign [macro_size $left] digit_w digit_h
+place_facing $left $x 0 east $front
+place_facing $right [expr {$x + $digit_w + $channel}] 0 west $front
+set x [expr {max($x + 2 * $digit_w + $channel + 2 * $macro_halo, $middle + $channel)}]
+lassign [macros_like *u_fft*table*] left right
+lassign [macro_size $left] table_w table_h
+place_facing $left $x 0 east $front
+place_facing $right [expr {$x + $table_w + $channel}] 0 west $front
 
 # every macro found by one of the queries above
 foreach inst [$block getInsts] {

@@ -15,18 +15,10 @@ add_pdn_stripe -grid core_grid -layer M9 -width 0.8 -pitch 10.0 -offset 2.5 -sta
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -min_width_layers {M3 M4 M5 M6 M7 M8}
 
-# Macro supply pins are M4 bars along the long side. Upright macros join the M9 straps
-# directly. Macros on their side get M8 straps across their bars, tied to M9 above. M8 runs
-# over macros only, because an M8 strap over the rows stops the stacks of the rails beneath it
-# (the grid builder then leaves those rails unconnected). The macro grids' halo is half the
-# rows' keep-out, so that the last rail beside a macro still gets its stacks.
+# Macro supply pins are M4 bars across each macro, one above the other. Every macro stands
+# upright, so the M9 straps cross its bars and join them directly. The macro grid's halo is
+# half the rows' keep-out, so that the last rail beside a macro still gets its stacks.
 set grid_halo [expr {$macro_halo / 2}]
-define_pdn_grid -name upright_macros -voltage_domains Core -macro -default \
+define_pdn_grid -name macros -voltage_domains Core -macro -default \
   -orient {R0 R180 MX MY} -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_connect -grid upright_macros -layers {M4 M9} -cut_pitch 0.114
-
-define_pdn_grid -name level_macros -voltage_domains Core -macro -default \
-  -orient {R90 R270 MXR90 MYR90} -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_stripe -grid level_macros -layer M8 -width 1.2 -pitch 5.0 -offset 1.0
-add_pdn_connect -grid level_macros -layers {M4 M8} -cut_pitch 0.114
-add_pdn_connect -grid level_macros -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
