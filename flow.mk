@@ -6,6 +6,7 @@ LANES ?= 2
 THREADS ?= 8
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
+KLAYOUT ?= klayout
 
 include tools/tools.mk
 
@@ -21,6 +22,8 @@ RTL_FILES := $(call design_field,files)
 MACROS := $(call design_field,macros)
 
 STAGE_ENV = TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) STAGE_DIR=$(STAGE_DIR) DESIGN=$(DESIGN)
+# wall time and peak memory of every stage, appended to one log
+TIMED = /usr/bin/time -a -o $(STAGE_DIR)/run_times.log -f '$(@F) %e s %M kB'
 INIT_FILES = flow/lib/init.tcl flow/lib/stages.tcl flow/lib/supplies.tcl $(BLOCK_DIR)/setup.tcl \
 	$(TECH_DIR)/kit.tcl $(TECH_DIR)/layer_rc.tcl $(SDC_FUNC)
 
@@ -30,7 +33,7 @@ define checksums
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE tech synth floorplan scan place place-report place-image check-floorplan check-tech
+.PHONY: FORCE tech synth floorplan scan place place-report place-image cts grt route eco final views check-floorplan check-tech
 FORCE:
 
 # technology set-up
@@ -63,7 +66,7 @@ $(STAGE_DIR)/.floorplan.sum: $(SYNTH_DIR)/$(DESIGN).v FORCE
 	$(call checksums,$< $(INIT_FILES) flow/lib/floorplan.tcl flow/lib/macro_place.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(TECH_DIR)/tracks.tcl,)
 
 $(STAGE_DIR)/1_floorplan.def: $(STAGE_DIR)/.floorplan.sum
-	$(STAGE_ENV) SYNTH_NETLIST=$(SYNTH_DIR)/$(DESIGN).v $(PNR) flow/lib/floorplan.tcl > $(STAGE_DIR)/floorplan.log 2>&1
+	$(STAGE_ENV) SYNTH_NETLIST=$(SYNTH_DIR)/$(DESIGN).v $(TIMED) $(PNR) flow/lib/floorplan.tcl > $(STAGE_DIR)/floorplan.log 2>&1
 
 # scan flops
 scan: $(STAGE_DIR)/2_scan.def
@@ -72,7 +75,7 @@ $(STAGE_DIR)/.scan.sum: $(STAGE_DIR)/1_floorplan.def FORCE
 	$(call checksums,$< $(INIT_FILES) flow/lib/scan_swap.tcl,)
 
 $(STAGE_DIR)/2_scan.def: $(STAGE_DIR)/.scan.sum
-	$(STAGE_ENV) $(PNR) flow/lib/scan_swap.tcl > $(STAGE_DIR)/scan_swap.log 2>&1
+	$(STAGE_ENV) $(TIMED) $(PNR) flow/lib/scan_swap.tcl > $(STAGE_DIR)/scan_swap.log 2>&1
 
 # placement
 place: $(STAGE_DIR)/4_detail_place.def place-report place-image
@@ -81,19 +84,19 @@ $(STAGE_DIR)/.global_place.sum: $(STAGE_DIR)/2_scan.def FORCE
 	$(call checksums,$< $(INIT_FILES) flow/lib/place_global.tcl,)
 
 $(STAGE_DIR)/3_global_place.def: $(STAGE_DIR)/.global_place.sum
-	$(STAGE_ENV) $(PNR) flow/lib/place_global.tcl > $(STAGE_DIR)/global_place.log 2>&1
+	$(STAGE_ENV) $(TIMED) $(PNR) flow/lib/place_global.tcl > $(STAGE_DIR)/global_place.log 2>&1
 
 $(STAGE_DIR)/.scan_chains.sum: $(STAGE_DIR)/3_global_place.def FORCE
 	$(call checksums,$< $(INIT_FILES) flow/lib/scan_stitch.tcl,)
 
 $(STAGE_DIR)/3_scan_chains.def: $(STAGE_DIR)/.scan_chains.sum
-	$(STAGE_ENV) $(PNR) flow/lib/scan_stitch.tcl > $(STAGE_DIR)/scan_stitch.log 2>&1
+	$(STAGE_ENV) $(TIMED) $(PNR) flow/lib/scan_stitch.tcl > $(STAGE_DIR)/scan_stitch.log 2>&1
 
 $(STAGE_DIR)/.detail_place.sum: $(STAGE_DIR)/3_scan_chains.def FORCE
 	$(call checksums,$< $(INIT_FILES) flow/lib/place_detail.tcl,)
 
 $(STAGE_DIR)/4_detail_place.def: $(STAGE_DIR)/.detail_place.sum
-	$(STAGE_ENV) $(PNR) flow/lib/place_detail.tcl > $(STAGE_DIR)/detail_place.log 2>&1
+	$(STAGE_ENV) $(TIMED) $(PNR) flow/lib/place_detail.tcl > $(STAGE_DIR)/detail_place.log 2>&1
 
 place-report: $(STAGE_DIR)/reports/place_summary.rpt
 
@@ -101,7 +104,7 @@ $(STAGE_DIR)/.place_report.sum: $(STAGE_DIR)/4_detail_place.def FORCE
 	$(call checksums,$< $(INIT_FILES) flow/lib/report_place.tcl,)
 
 $(STAGE_DIR)/reports/place_summary.rpt: $(STAGE_DIR)/.place_report.sum
-	$(STAGE_ENV) $(PNR) flow/lib/report_place.tcl > $(STAGE_DIR)/place_report.log 2>&1
+	$(STAGE_ENV) $(TIMED) $(PNR) flow/lib/report_place.tcl > $(STAGE_DIR)/place_report.log 2>&1
 	@cat $@
 
 place-image: $(STAGE_DIR)/place.png
@@ -112,6 +115,86 @@ $(STAGE_DIR)/.place_image.sum: $(STAGE_DIR)/4_detail_place.def FORCE
 $(STAGE_DIR)/place.png: $(STAGE_DIR)/.place_image.sum
 	TECH_DIR=$(TECH_DIR) IMAGE_DEF=$(STAGE_DIR)/4_detail_place.def IMAGE_PNG=$@ \
 	$(VIEWER) flow/lib/image.tcl > $(STAGE_DIR)/place_image.log 2>&1
+
+# clock tree, with setup and hold repaired at both corners
+cts: $(STAGE_DIR)/5_clock_tree.def
+
+$(STAGE_DIR)/.clock_tree.sum: $(STAGE_DIR)/4_detail_place.def FORCE
+	$(call checksums,$< $(INIT_FILES) flow/lib/summary.tcl flow/lib/clock_tree.tcl $(BLOCK_DIR)/clock.tcl,)
+
+$(STAGE_DIR)/5_clock_tree.def: $(STAGE_DIR)/.clock_tree.sum
+	$(STAGE_ENV) $(TIMED) $(PNR) flow/lib/clock_tree.tcl > $(STAGE_DIR)/clock_tree.log 2>&1
+	@cat $(STAGE_DIR)/reports/clock_tree_summary.rpt
+
+# global route
+grt: $(STAGE_DIR)/5_global_route.def
+
+$(STAGE_DIR)/.global_route.sum: $(STAGE_DIR)/5_clock_tree.def FORCE
+	$(call checksums,$< $(INIT_FILES) flow/lib/summary.tcl flow/lib/route_global.tcl,)
+
+$(STAGE_DIR)/5_global_route.def: $(STAGE_DIR)/.global_route.sum
+	$(STAGE_ENV) $(TIMED) $(PNR) flow/lib/route_global.tcl > $(STAGE_DIR)/global_route.log 2>&1
+	@cat $(STAGE_DIR)/reports/global_route_summary.rpt
+
+# detailed route
+route: $(STAGE_DIR)/5_detail_route.def
+
+$(STAGE_DIR)/.detail_route.sum: $(STAGE_DIR)/5_global_route.def FORCE
+	$(call checksums,$< $(STAGE_DIR)/5_global_route.guide $(INIT_FILES) flow/lib/route_detail.tcl,)
+
+$(STAGE_DIR)/5_detail_route.def: $(STAGE_DIR)/.detail_route.sum
+	$(STAGE_ENV) $(TIMED) $(PNR) flow/lib/route_detail.tcl > $(STAGE_DIR)/detail_route.log 2>&1
+
+# timing repair on the routed design, with incremental routing
+eco: $(STAGE_DIR)/5_eco.def
+
+$(STAGE_DIR)/.eco.sum: $(STAGE_DIR)/5_detail_route.def FORCE
+	$(call checksums,$< $(INIT_FILES) flow/lib/summary.tcl flow/lib/eco.tcl $(BLOCK_DIR)/eco.tcl,)
+
+$(STAGE_DIR)/5_eco.def: $(STAGE_DIR)/.eco.sum
+	$(STAGE_ENV) $(TIMED) $(PNR) flow/lib/eco.tcl > $(STAGE_DIR)/eco.log 2>&1
+	@cat $(STAGE_DIR)/reports/eco_summary.rpt
+
+# fill, extraction and the final layout
+final: $(STAGE_DIR)/6_final.gds
+
+$(STAGE_DIR)/.final.sum: $(STAGE_DIR)/5_eco.def FORCE
+	$(call checksums,$< $(INIT_FILES) flow/lib/summary.tcl flow/lib/final.tcl,)
+
+$(STAGE_DIR)/6_final.def: $(STAGE_DIR)/.final.sum
+	$(STAGE_ENV) $(TIMED) $(PNR) flow/lib/final.tcl > $(STAGE_DIR)/final.log 2>&1
+	@cat $(STAGE_DIR)/reports/final_summary.rpt
+
+$(STAGE_DIR)/.gds.sum: $(STAGE_DIR)/6_final.def FORCE
+	$(call checksums,$< $(TECH_DIR)/kit.tcl flow/lib/gds_merge.py,)
+
+$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/.gds.sum
+	$(TIMED) $(KLAYOUT) -zz -r flow/lib/gds_merge.py -rd kit_file=$(TECH_DIR)/kit.tcl -rd def_file=$(STAGE_DIR)/6_final.def \
+	-rd out=$@ > $(STAGE_DIR)/gds_merge.log 2>&1
+	@tail -2 $(STAGE_DIR)/gds_merge.log
+
+# Hand-off views: GDS, abstract, Liberty at each corner, netlist, parasitics and constraints.
+# Each corner's model is written in a session of its own, from constraints without driving
+# cells.
+VIEW_DIR := $(STAGE_DIR)/views
+VIEW_CORNERS := slow fast typical
+views: $(VIEW_DIR)/$(DESIGN).lef
+
+$(STAGE_DIR)/.views.sum: $(STAGE_DIR)/6_final.gds FORCE
+	$(call checksums,$(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.gds $(INIT_FILES) $(SDC_SHIFT) flow/lib/views.tcl,$(VIEW_CORNERS))
+
+$(VIEW_DIR)/$(DESIGN).lef: $(STAGE_DIR)/.views.sum
+	@mkdir -p $(VIEW_DIR)
+	sed '/^set_driving_cell/d' $(SDC_FUNC) > $(VIEW_DIR)/$(DESIGN)_model.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  $(STAGE_ENV) CORNERS=$$corner MODEL_SDC=$(VIEW_DIR)/$(DESIGN)_model.sdc $(PNR) flow/lib/views.tcl \
+	    > $(STAGE_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(STAGE_DIR)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
+	cp $(STAGE_DIR)/6_final.v $(VIEW_DIR)/$(DESIGN).v
+	cp $(STAGE_DIR)/6_final.spef $(VIEW_DIR)/$(DESIGN).spef
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
+	@ls $(VIEW_DIR)
 
 # own checks of the floorplan and the technology set-up
 CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')

@@ -11,8 +11,15 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib [concat $libs_slow $macro_libs] {
-  read_liberty $lib
+
+# Setup is repaired at the slow corner and hold at both, unless a session names its corners.
+# The macros have one view, which serves every corner.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat [set libs_$corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 proc open_stage {def} {

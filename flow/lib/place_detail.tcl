@@ -18,6 +18,11 @@ repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 
 detailed_placement
+
+# setup at the slow corner, with the stage's margin for what the tree and the wires cost later
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin(place)
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

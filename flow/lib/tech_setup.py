@@ -223,6 +223,13 @@ def main():
             sys.exit(f"tech_setup: clock buffer {cell} is missing from the kit")
 
     cell_lefs = [os.path.join(kit, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in VT_ORDER]
+    cell_gds = [os.path.join(kit, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in VT_ORDER]
+    for path in cell_gds:
+        if not os.path.exists(path):
+            sys.exit(f"tech_setup: {path} is missing from the kit")
+    # The kit draws none of the fake macros, so the GDS keeps them as empty cells.
+    macro_gds = [path for path in (os.path.join(kit, "gds", macro + ".gds") for macro in args.macros)
+                 if os.path.exists(path)]
     track_record = write_tracks(read_tracks(os.path.join(kit, "openRoad", "make_tracks.tcl")), layers, args.out)
     rc_record = write_layer_rc(kit, args.out)
 
@@ -231,6 +238,9 @@ def main():
         handle.write(f"set tech_lef {tech_lef}\n")
         handle.write(f"set cell_lefs {tcl_list(cell_lefs)}\n")
         handle.write(f"set macro_lefs {tcl_list(macro_lefs)}\n")
+        handle.write(f"set cell_gds {tcl_list(cell_gds)}\n")
+        handle.write(f"set macro_gds {tcl_list(macro_gds)}\n")
+        handle.write(f"set layout_tech {os.path.join(kit, 'KLayout', 'asap7.lyt')}\n")
         for corner in CORNERS:
             handle.write(f"set libs_{corner} {tcl_list(libs[corner])}\n")
         handle.write(f"set macro_libs {tcl_list(macro_libs)}\n")

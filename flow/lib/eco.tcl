@@ -1,0 +1,74 @@
+source flow/lib/init.tcl
+source flow/lib/summary.tcl
+set clock_tree_built 1
+open_stage $stage_dir/5_detail_route.def
+set_propagated_clock [all_clocks]
+source flow/lib/supplies.tcl
+set reports $stage_dir/reports
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_routing -clock $clock_routing
+set_global_routing_layer_adjustment $signal_routing $layer_adjustment
+lassign [split $signal_routing -] bottom top
+
+# timing on the extracted wires
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $stage_dir/5_detail_route.spef
+read_spef $stage_dir/5_detail_route.spef
+set routed [list setup_wns_routed_ps [format %.1f [sta::worst_slack -max]] \
+  hold_wns_routed_slow_ps [format %.1f [sta::worst_slack -min -scene slow]] \
+  hold_wns_routed_fast_ps [format %.1f [sta::worst_slack -min -scene fast]]]
+
+# master, place and pin count of what stands, to find what the edits touch
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+global_route -start_incremental
+source $block_dir/eco.tcl
+detailed_placement
+
+# Every net of a new, resized or moved cell, and every net that gained or lost a pin, loses
+# its wires and is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    dict set touched $name $net
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $rewired nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+check_placement
+write_def $stage_dir/5_eco.def
+
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $stage_dir/5_eco.spef
+read_spef $stage_dir/5_eco.spef
+write_summary $reports/eco_summary.rpt drt [concat $routed [list nets_routed_again $rewired]]

@@ -1,0 +1,56 @@
+source flow/lib/init.tcl
+source flow/lib/summary.tcl
+set clock_tree_built 1
+open_stage $stage_dir/5_eco.def
+set_propagated_clock [all_clocks]
+source flow/lib/supplies.tcl
+set reports $stage_dir/reports
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# The DEF is written before extraction, which drops the router's patches.
+write_def $stage_dir/6_final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $stage_dir/6_final.v
+
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $stage_dir/6_final.spef
+read_spef $stage_dir/6_final.spef
+
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/final_setup.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 1 > $reports/final_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_drv.rpt
+report_clock_skew > $reports/final_clock_skew.rpt
+report_clock_latency >> $reports/final_clock_skew.rpt
+
+# the same endpoints as at global route, for the delay of the routes' estimate against extraction
+set paths [open $reports/final_paths.tsv w]
+puts $paths "endpoint\tstartpoint\tdelay_ps\tslack_ps"
+set estimated [open $reports/global_route_paths.tsv]
+gets $estimated
+while {[gets $estimated line] >= 0} {
+  set endpoint [lindex [split $line \t] 0]
+  set path [find_timing_paths -path_delay max -scenes slow -to [get_pins $endpoint] -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $path]} {
+    set path [find_timing_paths -path_delay max -scenes slow -to [get_ports $endpoint] -group_path_count 1 -endpoint_path_count 1]
+  }
+  set launch [get_property [lindex [get_property $path points] 0] arrival]
+  puts $paths [format "%s\t%s\t%.1f\t%.1f" $endpoint [get_full_name [get_property $path startpoint]] \
+    [expr {[get_property $path arrival] - $launch}] [get_property $path slack]]
+}
+close $estimated
+close $paths
+
+# markers that the router left at the end of the last routing
+set markers 0
+set drc [open $reports/eco_drc.rpt]
+while {[gets $drc line] >= 0} {
+  if {[string match "*violation type*" $line]} {
+    incr markers
+  }
+}
+close $drc
+write_summary $reports/final_summary.rpt drt [list router_violations $markers]

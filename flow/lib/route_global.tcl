@@ -1,0 +1,49 @@
+source flow/lib/init.tcl
+source flow/lib/summary.tcl
+set clock_tree_built 1
+open_stage $stage_dir/5_clock_tree.def
+set_propagated_clock [all_clocks]
+source flow/lib/supplies.tcl
+set reports $stage_dir/reports
+
+# M2 to M7 for signals, one M7 track in three left out by the tracks of the floorplan
+set_routing_layers -signal $signal_routing -clock $clock_routing
+set_global_routing_layer_adjustment $signal_routing $layer_adjustment
+global_route -congestion_report_file $reports/congestion.rpt
+
+# repair on the routes' parasitics, and route again what changed
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin(grt)
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/global_route_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_drv.rpt
+
+# The 200 worst setup paths at the slow corner, to hold against extraction later: the delay
+# runs from the launching clock pin to the endpoint.
+set paths [open $reports/global_route_paths.tsv w]
+puts $paths "endpoint\tstartpoint\tdelay_ps\tslack_ps"
+set found {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1] {
+  lappend found [list [get_property $path slack] $path]
+}
+foreach pair [lrange [lsort -real -index 0 $found] 0 199] {
+  set path [lindex $pair 1]
+  set launch [get_property [lindex [get_property $path points] 0] arrival]
+  puts $paths [format "%s\t%s\t%.1f\t%.1f" [get_full_name [get_property $path endpoint]] \
+    [get_full_name [get_property $path startpoint]] [expr {[get_property $path arrival] - $launch}] \
+    [get_property $path slack]]
+}
+close $paths
+
+write_summary $reports/global_route_summary.rpt grt [list hold_buffers $hold_buffers]
+write_guides $stage_dir/5_global_route.guide
+write_def $stage_dir/5_global_route.def

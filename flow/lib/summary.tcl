@@ -1,0 +1,47 @@
+# Figures of a stage, one "name value" a line, for the run table. Slacks are in ps at each
+# corner, as the SDC times them; the last setup line takes off the stage's margin.
+proc write_summary {path stage {extra {}}} {
+  global setup_margin
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [$master isFiller]} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+
+  set summary [open $path w]
+  puts $summary "stage $stage"
+  puts $summary [format "cells %d" $cells]
+  puts $summary [format "cell_area_um2 %.1f" $cell_area]
+  puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack -max -scene $corner]
+    puts $summary [format "setup_wns_%s_ps %.1f" $corner $setup]
+    puts $summary [format "setup_tns_%s_ps %.1f" $corner [sta::total_negative_slack -max -scene $corner]]
+    puts $summary [format "hold_wns_%s_ps %.1f" $corner [sta::worst_slack -min -scene $corner]]
+    puts $summary [format "hold_tns_%s_ps %.1f" $corner [sta::total_negative_slack -min -scene $corner]]
+  }
+  puts $summary [format "setup_wns_less_margin_ps %.1f" [expr {[sta::worst_slack -max] - $setup_margin($stage)}]]
+  foreach {name value} $extra {
+    puts $summary "$name $value"
+  }
+  close $summary
+}
