@@ -33,7 +33,7 @@ define checksums
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE tech synth floorplan scan place place-report place-image cts grt route eco final views check-floorplan check-tech
+.PHONY: FORCE tech synth floorplan scan place place-report place-image cts grt route eco final views check-floorplan check-tech check-route
 FORCE:
 
 # technology set-up
@@ -203,6 +203,13 @@ KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 check-floorplan: $(STAGE_DIR)/4_detail_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(STAGE_DIR)/1_floorplan.def \
 	--tech $(TECH_DIR)/tech.json --lef-dir $(KIT_LEF_DIR)
+
+# the same checks on the routed layout: chains through the hold buffers, wires on their layers
+# and tracks, clock cells on the trees
+check-route: $(STAGE_DIR)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(STAGE_DIR)/1_floorplan.def \
+	--tech $(TECH_DIR)/tech.json --lef-dir $(KIT_LEF_DIR)
+	$(PYTHON) scripts/check_tech.py --tech-dir $(TECH_DIR) --lef-dir $(KIT_LEF_DIR) --clock-ports $(CLOCK_PORTS) --def $<
 
 check-tech: $(STAGE_DIR)/4_detail_place.def
 	$(PYTHON) scripts/check_tech.py --tech-dir $(TECH_DIR) --lef-dir $(KIT_LEF_DIR) --clock-ports $(CLOCK_PORTS) \

@@ -26,7 +26,7 @@ class Report:
             self.misses += 1
 
 
-def check_layers(report, tech, tracks_tcl, kit_tcl, design):
+def check_layers(report, tech, tracks_tcl, kit_tcl, design, def_path):
     signal = tech["signal_layers"]
     too_high = [layer for layer in signal if int(layer[1:]) > TOP_SIGNAL_LAYER]
     kit = open(kit_tcl).read()
@@ -58,12 +58,45 @@ def check_layers(report, tech, tracks_tcl, kit_tcl, design):
     report.check("M7 in the layout", not reserved_taken and abs(len(positions) - 2 * full / 3) <= 2,
                  f"{len(positions)} of {full} M7 tracks, {len(reserved_taken)} on the top level's share")
 
+    signal, covered = reserved_track_use(def_path, reserved, design.units)
+    report.check("M7 top-level tracks", signal == 0,
+                 f"{signal} signal wires and vias on the top level's M7 tracks")
+    if covered:
+        print(f"note  M7 top-level tracks: the supply via stacks reach {covered} of the {full // RESERVED_EVERY}"
+              f" tracks of the top level")
+
     high_nets = [name for name, layers in design.net_layers.items()
                  if any(int(layer[1:]) > TOP_SIGNAL_LAYER for layer in layers if re.fullmatch(r"M\d+", layer))]
     routed = sum(1 for layers in design.net_layers.values() if layers)
     report.check("signal wires", not high_nets,
                  f"{routed} routed signal nets, {len(high_nets)} with wires above M{TOP_SIGNAL_LAYER}"
                  + ("" if routed else " (not routed yet)"))
+
+
+def reserved_track_use(def_path, reserved, units):
+    """Signal wires and vias on the reserved M7 tracks, and supply vias that cover one."""
+    layer = reserved["layer"]
+    below = f"M{int(layer[1:]) - 1}"
+    step = round(reserved["step"] * units)
+    offset = round(reserved["reserved_offset"] * units)
+    with open(def_path) as handle:
+        text = handle.read()
+    signal = 0
+    if "\nNETS" in text:
+        nets = text[text.index("\nNETS"):text.index("\nEND NETS")]
+        points = re.findall(rf"(?:ROUTED|NEW) {layer} \( (\d+) \d+ \)", nets)
+        points += re.findall(rf"(?:ROUTED|NEW) {below} \( (\d+) \d+ \) VIA{below[1:]}{layer[1:]}", nets)
+        signal = sum(1 for x in points if (int(x) - offset) % step == 0)
+    covered = set()
+    if "\nSPECIALNETS" in text:
+        special = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS")]
+        shapes = re.findall(rf"{below} \S+ \+ SHAPE \S+ \( (\d+) \d+ \) via{below[1:]}_{layer[1:]}_(\d+)_", special)
+        for x, width in shapes:
+            low = int(x) - int(width) // 2
+            high = int(x) + int(width) // 2
+            first = -(-(low - offset) // step)
+            covered.update(offset + step * k for k in range(first, (high - offset) // step + 1))
+    return signal, len(covered)
 
 
 def check_dont_use(report, label, cells, barred):
@@ -136,7 +169,8 @@ def main():
     design = read_def(args.def_file) if args.def_file else None
 
     report = Report()
-    check_layers(report, tech, os.path.join(args.tech_dir, "tracks.tcl"), os.path.join(args.tech_dir, "kit.tcl"), design)
+    check_layers(report, tech, os.path.join(args.tech_dir, "tracks.tcl"), os.path.join(args.tech_dir, "kit.tcl"), design,
+                 args.def_file)
 
     if args.netlist:
         instances, nets = read_netlist(args.netlist)
