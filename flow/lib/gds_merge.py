@@ -42,9 +42,11 @@ for path in lefs:
     with open(path) as handle:
         macros.update(re.findall(r"^MACRO\s+(\S+)", handle.read(), re.M))
 
+# Changes are gathered so that the top cell's bounds are worked out once, not after every cell.
 missing = []
 empty = []
 merged = 0
+layout.start_changes()
 for cell in list(layout.each_cell()):
     if cell.name not in macros:
         continue
@@ -63,6 +65,7 @@ for cell in list(layout.each_cell()):
     cell.clear()
     cell.copy_tree(source)
     merged += 1
+layout.end_changes()
 
 if missing:
     print(f"gds_merge: no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
