@@ -33,7 +33,7 @@ define checksums
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE tech synth floorplan scan place place-report place-image cts grt route eco final views check-floorplan check-tech check-route
+.PHONY: FORCE tech synth floorplan scan place place-report place-image cts grt route eco final views check-floorplan check-tech check-route check-correlation
 FORCE:
 
 # technology set-up
@@ -187,7 +187,8 @@ $(VIEW_DIR)/$(DESIGN).lef: $(STAGE_DIR)/.views.sum
 	@mkdir -p $(VIEW_DIR)
 	sed '/^set_driving_cell/d' $(SDC_FUNC) > $(VIEW_DIR)/$(DESIGN)_model.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  $(STAGE_ENV) CORNERS=$$corner MODEL_SDC=$(VIEW_DIR)/$(DESIGN)_model.sdc $(PNR) flow/lib/views.tcl \
+	  $(STAGE_ENV) CORNERS=$$corner MODEL_SDC=$(VIEW_DIR)/$(DESIGN)_model.sdc \
+	  /usr/bin/time -a -o $(STAGE_DIR)/run_times.log -f "views_$$corner %e s %M kB" $(PNR) flow/lib/views.tcl \
 	    > $(STAGE_DIR)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	cp $(STAGE_DIR)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
@@ -210,6 +211,11 @@ check-route: $(STAGE_DIR)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(STAGE_DIR)/1_floorplan.def \
 	--tech $(TECH_DIR)/tech.json --lef-dir $(KIT_LEF_DIR)
 	$(PYTHON) scripts/check_tech.py --tech-dir $(TECH_DIR) --lef-dir $(KIT_LEF_DIR) --clock-ports $(CLOCK_PORTS) --def $<
+
+# global-route delay of the worst paths against the same paths on extracted wires
+check-correlation: $(STAGE_DIR)/5_eco.def
+	$(PYTHON) scripts/check_correlation.py --estimated $(STAGE_DIR)/reports/global_route_paths.tsv \
+	--extracted $(STAGE_DIR)/reports/routed_paths.tsv
 
 check-tech: $(STAGE_DIR)/4_detail_place.def
 	$(PYTHON) scripts/check_tech.py --tech-dir $(TECH_DIR) --lef-dir $(KIT_LEF_DIR) --clock-ports $(CLOCK_PORTS) \

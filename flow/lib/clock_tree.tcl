@@ -2,6 +2,7 @@ source flow/lib/init.tcl
 source flow/lib/summary.tcl
 open_stage $stage_dir/4_detail_place.def
 source flow/lib/supplies.tcl
+keep_port_buffers
 set reports $stage_dir/reports
 set block [ord::get_db_block]
 

@@ -4,6 +4,7 @@ set clock_tree_built 1
 open_stage $stage_dir/5_detail_route.def
 set_propagated_clock [all_clocks]
 source flow/lib/supplies.tcl
+keep_port_buffers
 set reports $stage_dir/reports
 set block [ord::get_db_block]
 
@@ -18,6 +19,26 @@ read_spef $stage_dir/5_detail_route.spef
 set routed [list setup_wns_routed_ps [format %.1f [sta::worst_slack -max]] \
   hold_wns_routed_slow_ps [format %.1f [sta::worst_slack -min -scene slow]] \
   hold_wns_routed_fast_ps [format %.1f [sta::worst_slack -min -scene fast]]]
+
+# The endpoints of the global-route stage's worst paths, on the same netlist with extracted
+# wires, for the delay of the routes' estimate against extraction.
+set paths [open $reports/routed_paths.tsv w]
+puts $paths "endpoint\tstartpoint\tdelay_ps\tslack_ps"
+set estimated [open $reports/global_route_paths.tsv]
+gets $estimated
+while {[gets $estimated line] >= 0} {
+  set endpoint [lindex [split $line \t] 0]
+  set target [get_pins -quiet $endpoint]
+  if {$target eq ""} {
+    set target [get_ports $endpoint]
+  }
+  set path [find_timing_paths -path_delay max -scenes slow -to $target -group_path_count 1 -endpoint_path_count 1]
+  set launch [get_property [lindex [get_property $path points] 0] arrival]
+  puts $paths [format "%s\t%s\t%.1f\t%.1f" $endpoint [get_full_name [get_property $path startpoint]] \
+    [expr {[get_property $path arrival] - $launch}] [get_property $path slack]]
+}
+close $estimated
+close $paths
 
 # master, place and pin count of what stands, to find what the edits touch
 set cells_before [dict create]

@@ -26,24 +26,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_clock_skew > $reports/final_clock_skew.rpt
 report_clock_latency >> $reports/final_clock_skew.rpt
 
-# the same endpoints as at global route, for the delay of the routes' estimate against extraction
-set paths [open $reports/final_paths.tsv w]
-puts $paths "endpoint\tstartpoint\tdelay_ps\tslack_ps"
-set estimated [open $reports/global_route_paths.tsv]
-gets $estimated
-while {[gets $estimated line] >= 0} {
-  set endpoint [lindex [split $line \t] 0]
-  set path [find_timing_paths -path_delay max -scenes slow -to [get_pins $endpoint] -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $path]} {
-    set path [find_timing_paths -path_delay max -scenes slow -to [get_ports $endpoint] -group_path_count 1 -endpoint_path_count 1]
-  }
-  set launch [get_property [lindex [get_property $path points] 0] arrival]
-  puts $paths [format "%s\t%s\t%.1f\t%.1f" $endpoint [get_full_name [get_property $path startpoint]] \
-    [expr {[get_property $path arrival] - $launch}] [get_property $path slack]]
-}
-close $estimated
-close $paths
-
 # markers that the router left at the end of the last routing
 set markers 0
 set drc [open $reports/eco_drc.rpt]

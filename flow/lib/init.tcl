@@ -29,3 +29,21 @@ proc open_stage {def} {
   source $tech_dir/layer_rc.tcl
   set_dont_use $dont_use_cells
 }
+
+# The buffers that placement puts on the ports stay as they are, in every stage that repairs.
+# The repairs would otherwise turn some into delay cells, whose slew on the port's wire breaks
+# the limit once extracted.
+proc keep_port_buffers {} {
+  set sources {}
+  foreach clock [all_clocks] {
+    lappend sources {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+  }
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_full_name $port] in $sources} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+      set_dont_touch [$pin instance]
+    }
+  }
+}

@@ -11,6 +11,7 @@ buffer_ports -buffer_cell $port_buffer
 foreach port $scan_control_ports {
   insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
+keep_port_buffers
 
 # slew, capacitance and fanout before legalising, the scan enable tree included
 repair_design -case_ports

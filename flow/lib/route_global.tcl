@@ -4,6 +4,7 @@ set clock_tree_built 1
 open_stage $stage_dir/5_clock_tree.def
 set_propagated_clock [all_clocks]
 source flow/lib/supplies.tcl
+keep_port_buffers
 set reports $stage_dir/reports
 
 # M2 to M7 for signals, one M7 track in three left out by the tracks of the floorplan
