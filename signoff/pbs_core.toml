@@ -45,3 +45,7 @@ reason = "scan chains are stitched after placement; scan_out is tied low in the 
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[coverage.exclude]]
+module = "pbs_fft_rom"
+reason = "the generated table holds R[e] for every e, but the twiddle stages form only 127 exponents ((64 / h) n3 (k1 + 2 k2) for h = 64, 16, 4), so the other 129 case arms are never read"
