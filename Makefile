@@ -39,7 +39,7 @@ $(BUILD)/xcheck/xcheck.log: $(BUILD)/xcheck/files.f tests/xcheck/pbs_core_xcheck
 
 # sign-off checks that need only the sources
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # constraints and taps on the placed layout, both modes
 early: $(BUILD)/flow/$(TOP)/4_detail_place.def
