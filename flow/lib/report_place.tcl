@@ -24,11 +24,21 @@ close $worst
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
 report_design_area > $reports/place_area.rpt
 
-# congestion estimate from a trial global route
-with_output_to_variable congestion {
-  set routable [check_routability -allow_congestion -report_file $reports/place_congestion.rpt]
+# congestion estimate from a trial global route, at the routing stage's settings
+set_routing_layers -signal $signal_routing -clock $clock_routing
+set_global_routing_layer_adjustment $signal_routing $layer_adjustment
+file delete $reports/place_congestion.rpt
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+set congested 0
+if {[file exists $reports/place_congestion.rpt]} {
+  set report [open $reports/place_congestion.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr congested
+    }
+  }
+  close $report
 }
-puts $congestion
 
 set block [ord::get_db_block]
 set cells 0
@@ -54,6 +64,5 @@ puts $summary [format "setup_wns_ps %.1f" $setup_slack]
 puts $summary [format "setup_tns_ps %.1f" $setup_tns]
 puts $summary [format "setup_wns_less_margin_ps %.1f" [expr {$setup_slack - $setup_margin(place)}]]
 puts $summary [format "hold_wns_ps %.1f" $hold_slack]
-puts $summary "routable $routable"
-puts $summary "congestion [string trim $congestion]"
+puts $summary "congested_gcell_edges $congested"
 close $summary

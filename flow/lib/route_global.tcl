@@ -10,6 +10,7 @@ set reports $stage_dir/reports
 # M2 to M7 for signals, one M7 track in three left out by the tracks of the floorplan
 set_routing_layers -signal $signal_routing -clock $clock_routing
 set_global_routing_layer_adjustment $signal_routing $layer_adjustment
+file delete $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt
 
 # repair on the routes' parasitics, and route again what changed
@@ -45,6 +46,17 @@ foreach pair [lrange [lsort -real -index 0 $found] 0 199] {
 }
 close $paths
 
-write_summary $reports/global_route_summary.rpt grt [list hold_buffers $hold_buffers]
+# gcell edges over the capacity that the layer adjustment leaves
+set congested 0
+if {[file exists $reports/congestion.rpt]} {
+  set report [open $reports/congestion.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr congested
+    }
+  }
+  close $report
+}
+write_summary $reports/global_route_summary.rpt grt [list hold_buffers $hold_buffers congested_gcell_edges $congested]
 write_guides $stage_dir/5_global_route.guide
 write_def $stage_dir/5_global_route.def

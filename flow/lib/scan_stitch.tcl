@@ -155,9 +155,9 @@ foreach {clock count} $scan_chains {
     set half [expr {[llength $members] / 2}]
     set order [concat [band_order [lrange $members 0 [expr {$half - 1}]] 1] \
       [band_order [lrange $members $half end] 0]]
-    for {set tail [expr {[llength $order] - 1}]} {$tail > 0 && [takes_crossing [lindex $order $tail]]} {incr tail -1} {
-      set order [lreplace $order $tail-1 $tail [lindex $order $tail] [lindex $order $tail-1]]
-    }
+    # the last flop that takes no data from another clock moves to the end
+    for {set last [expr {[llength $order] - 1}]} {$last > 0 && [takes_crossing [lindex $order $last]]} {incr last -1} {}
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     lappend chains [list [lindex $ports $strip 0] $clock $order]
   }
   incr first_chain $count

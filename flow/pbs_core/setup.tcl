@@ -14,7 +14,7 @@ set pin_layer_vertical M5
 # scan
 set scan_enable_port scan_en
 set scan_control_ports {test_mode scan_en}
-set scan_exclude {*u_core_reset_sync* *u_apb_reset_sync*}
+set scan_exclude {*reset_sync*}
 set scan_chains {core_clk 15 apb_pclk 1}
 set scan_in_bus scan_in
 set scan_out_bus scan_out
