@@ -46,7 +46,7 @@ early: $(BUILD)/flow/$(TOP)/4_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff/early
 
 # what continuous integration runs, in order of cost
-ci: model-test xcheck signoff-function place check-floorplan check-tech early
+ci: model-test xcheck signoff-function final check-floorplan check-tech check-route early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -39,3 +39,23 @@ Area is standard-cell area without macros.
      - +23.8
      - routable, 1% over 100%
      -
+   * - `first route <r03_first_route.rst>`_
+     - 56b84a1
+     - final (routed, filled, extracted)
+     - 257,617
+     - 32,460
+     - +6.6 (sign-off +7.6)
+     - 0
+     - +12.0 at FF (sign-off +7.4)
+     - 304 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+   * - `testbench, coverage and mutants <r04_function_checks.rst>`_
+     - a79165f, fe9a434
+     - RTL checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -16,28 +16,37 @@ south.*
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size and passes its self-checking
-testbench bit for bit against the reference model, at the required throughput. The layout has
-reached detailed placement; clock tree, routing and the whole sign-off run are open.
+testbench bit for bit against the reference model at the required throughput, with 99.6% line and
+98.5% branch coverage and the mutant bars met. The layout is routed at full size with no router
+violation, and the sign-off command's slack check passes on it in both modes at SS, TT and FF.
+The other layout, deck, power and equivalence checks have not been run: a whole sign-off run of
+257,000 cells needs more memory than this machine has, so the cell count is the main open item.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
-| cycles per external product | 1,536 | 1,536 | bench `workload`, 676f7b8 | met |
-| step latency | under 4,000 cycles | 3,372 | bench `workload`, 676f7b8 | met |
-| cells | about 85,000 (planned 170,000 in the limits) | 224,731 synthesized | r01, c27f0b4 | open: multipliers being rebuilt |
-| clock at SS with OCV and uncertainty | 740.7 ps | WNS -79.5 ps placed, before repair | r02, c70d730 | open |
-| SLVT share | at most 25% of cells | 7.6% placed | r02, c70d730 | met at placement |
+| cycles per external product | 1,536 | 1,536 | bench `workload`, fe9a434 | met |
+| step latency | under 4,000 cycles | 3,372 | bench `workload`, fe9a434 | met |
+| setup at SS, 5% OCV, 22 ps uncertainty | 740.7 ps | +7.6 ps WNS, sign-off, both modes | r03, 56b84a1 | met |
+| hold at SS and FF, 8 ps uncertainty | no violation | +7.4 ps WNS, sign-off | r03, 56b84a1 | met |
+| router violations | none | 0 | r03, 56b84a1 | met |
+| cells | about 85,000 (170,000 planned in the limits) | 190,995 synthesized, 257,617 routed | r01, r03 | open |
+| SLVT share | at most 25% of cells | 13.6% | r03, 56b84a1 | met |
 | utilization at the floorplan | 62% | 62.0% | r02, c70d730 | met |
 | outline | 1.4:1, east-west | 371.952 x 265.680 um | r02, c70d730 | met |
+| global-route delay of the 200 worst paths | within 5% of extracted | +3.9% on average, 19 paths beyond 5% | flow `check-correlation`, 5d9008b | open |
+| per-layer R and C against OpenRCX, stage margins | within 5%, within 20 ps | not run | | open |
 | static IR drop | at most 3% per rail | not run | | open |
-| RC and stage-margin correlation | within 5% and 20 ps | not run | | open |
-| setup and hold, SS and FF, both modes | no violation | not run (no clock tree yet) | | open |
+| testbench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.6% lines and 98.5% branches, 26 of 30 and 16 of 20 | r04, fe9a434 | met |
 
-`signoff run signoff/pbs_core.toml --only lock,design,bench` passes. Mutants, coverage and every
-layout, timing and deck check are open; `signoff/pending` lists each miss.
+`signoff run signoff/pbs_core.toml --only lock,design,bench,coverage,mutants` passes, and so does
+`--only slack` on the routed layout. `signoff/pending` lists every other open check with its
+reason. `pbs_core` is the only level, so its own timing is the flat timing of the block; no
+timing across levels exists to be run.
 
 Known limitations of the arithmetic, from the specification's error bound: the required 16-bit
 key alone gives an error of 0.22 of the torus (rms) per product, so a bootstrapped sample does
 not decrypt, and the 32-bit FFT-domain accumulators limit the datapath itself to about 2^-10 rms.
+`LANES` = 1 is not built. Eight surviving mutants are listed in r04 and still want better tests.
 
 ## Building and testing
 
@@ -45,9 +54,10 @@ The test command, which CI runs (`.ci/run` installs what it needs first):
 
     make ci
 
-It runs the model's tests, the four-state reset check, `signoff run --only lock,design,bench`,
-the flow from synthesis through placement at full size, the floorplan and technology checks and
-`signoff run --early` on the placed layout. Single steps: `make bench`, `make model-test`,
+It runs the model's tests, the four-state reset check,
+`signoff run --only lock,design,bench,coverage,mutants`, the flow at full size from synthesis
+through detailed routing to the final layout, the floorplan, scan, technology and routing checks,
+and `signoff run --early` on the placed layout. Single steps: `make bench`, `make model-test`,
 `make cases`, `make xcheck`, `make synth`, `make floorplan`, `make place`, `make check-floorplan`,
 `make check-tech`, `make early`.
 
