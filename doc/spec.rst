@@ -430,6 +430,33 @@ Full scan uses 16 chains at 100 MHz, fifteen on ``core_clk`` and one on ``apb_pc
 ``shift``, ``scan_en`` and ``test_mode`` are 1, the clock gates pass the clock through their test
 input, and the synchronized resets are held inactive.
 
+Floorplan
+=========
+
+The block is a rectangle of 1.4:1, wider east to west, sized so that the synthesized cells and the
+macros fill 62% of the core at the floorplan. With the trial netlist (26,801 um2 of cells and
+30,123 um2 of macros) that gives a core of 363.312 x 257.040 um inside a die of 371.952 x
+265.680 um. The macros follow the data loop:
+
+* the eight accumulator banks in two rows of four at the west ends of the north and south edges,
+  with the west port, the decomposer and the write-back between them;
+* the eight key banks in a row along the north edge, above the MAC and beside the north pins;
+* the sixteen FFT-domain accumulators in two rows at the east edge, under the MAC;
+* the four delay lines in the middle, between the accumulator store and the FFT-domain
+  accumulators;
+* the digit buffers and the two tables along the south edge, the digit buffers beside the
+  decomposer and the tables under the transform, near the APB pins.
+
+Every macro stands upright. The kit's macros have their pins on M4 along one edge inside an M4
+obstruction, and a macro laid on its side can only be reached through a via that overlaps the
+obstruction, which the router leaves as a short. Facing pairs share an 18 um channel in front of
+their pins, kept free of standard cells in global placement, for the hold buffers of the macro
+inputs.
+
+The power grid has M1 and M2 rails under M9 straps (0.8 um wide, 10 um pitch), joined by thin
+via stacks; macros join the M9 straps from their M4 supply bars. M3 to M8 carry no straps over
+the rows. The block's supply pins are its M9 straps.
+
 Size parameter
 ==============
 
