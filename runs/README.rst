@@ -59,3 +59,13 @@ Area is standard-cell area without macros.
      -
      -
      -
+   * - `clean build <r05_clean_build.rst>`_
+     - fe9a434
+     - final (routed, filled, extracted)
+     - 220,472
+     - 29,740
+     - -3.1
+     - -22.7
+     - +11.0 at FF
+     - none beyond the real capacity
+     - 0

@@ -6,33 +6,36 @@ ciphertexts in flight, one two-lane 512-point fixed-point transform and 40 SRAM 
 implemented flat on ASAP7 for 1.35 GHz at SS (0.63 V, 100 C), and its flow is the team's Tcl
 flow library that the other blocks of the die will use. The die carries 32 copies.
 
-![pbs_core after detailed placement](doc/images/pbs_core_placed.png)
+![pbs_core after routing and fill](doc/images/pbs_core_routed.png)
 
-*pbs_core after detailed placement, run r02 (`runs/r02_first_placement.rst`), commit c70d730: the
-accumulator banks at the west edge, the key banks along the north edge, the FFT-domain
-accumulators at the east, the delay lines in the middle, the tables and digit buffers at the
-south.*
+*pbs_core after routing and fill, run r05 (`runs/r05_clean_build.rst`), commit fe9a434: two rows
+of accumulator banks at the west ends of the north and south edges, the key banks along the north
+edge, the FFT-domain accumulators at the east, the delay lines in the middle, the digit buffers
+and tables on the south edge. Every macro stands upright with its pins facing a shared channel.*
 
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size and passes its self-checking
 testbench bit for bit against the reference model at the required throughput, with 99.6% line and
 98.5% branch coverage and the mutant bars met. The layout is routed at full size with no router
-violation, and the sign-off command's slack check passes on it in both modes at SS, TT and FF.
+violation. The sign-off command's slack check passed in both modes at SS, TT and FF on the first
+routed layout (r03); the clean build of the landed netlist (r05) ends 3.1 ps short of setup in the
+flow's own timing, on an east-port input path whose RTL fix is known.
 The other layout, deck, power and equivalence checks have not been run: a whole sign-off run of
-257,000 cells needs more memory than this machine has, so the cell count is the main open item.
+220,000 cells is expected to exceed this machine's 48 GB (one of 150,000 cells did), so the cell
+count is the main open item.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
 | cycles per external product | 1,536 | 1,536 | bench `workload`, fe9a434 | met |
 | step latency | under 4,000 cycles | 3,372 | bench `workload`, fe9a434 | met |
-| setup at SS, 5% OCV, 22 ps uncertainty | 740.7 ps | +7.6 ps WNS, sign-off, both modes | r03, 56b84a1 | met |
-| hold at SS and FF, 8 ps uncertainty | no violation | +7.4 ps WNS, sign-off | r03, 56b84a1 | met |
-| router violations | none | 0 | r03, 56b84a1 | met |
-| cells | about 85,000 (170,000 planned in the limits) | 190,995 synthesized, 257,617 routed | r01, r03 | open |
-| SLVT share | at most 25% of cells | 13.6% | r03, 56b84a1 | met |
-| utilization at the floorplan | 62% | 62.0% | r02, c70d730 | met |
-| outline | 1.4:1, east-west | 371.952 x 265.680 um | r02, c70d730 | met |
+| setup at SS, 5% OCV, 22 ps uncertainty | 740.7 ps | +7.6 ps WNS in sign-off on the r03 layout; -3.1 ps in the flow's own timing of the clean build r05 | r03, 56b84a1; r05, fe9a434 | open |
+| hold at SS and FF, 8 ps uncertainty | no violation | +7.4 ps WNS in sign-off (r03); +11.0 ps at FF in the flow (r05) | r03, 56b84a1; r05, fe9a434 | met |
+| router violations | none | 0 | r03, r05 | met |
+| cells | about 85,000 (170,000 planned in the limits) | 190,995 synthesized, 220,472 routed | r05, fe9a434 | open |
+| SLVT share | at most 25% of cells | 19.7% | r05, fe9a434 | met |
+| utilization at the floorplan | 62% | 61.98% | r05, fe9a434 | met |
+| outline | 1.4:1, east-west | die 362.880 x 259.200 um, core 354.240 x 250.560 um | r05, fe9a434 | met |
 | global-route delay of the 200 worst paths | within 5% of extracted | +3.9% on average, 19 paths beyond 5% | flow `check-correlation`, 5d9008b | open |
 | per-layer R and C against OpenRCX, stage margins | within 5%, within 20 ps | not run | | open |
 | static IR drop | at most 3% per rail | not run | | open |
