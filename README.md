@@ -61,8 +61,11 @@ It runs the model's tests, the four-state reset check,
 `signoff run --only lock,design,bench,coverage,mutants`, the flow at full size from synthesis
 through detailed routing to the final layout, the floorplan, scan, technology and routing checks,
 and `signoff run --early` on the placed layout. Single steps: `make bench`, `make model-test`,
-`make cases`, `make xcheck`, `make synth`, `make floorplan`, `make place`, `make check-floorplan`,
-`make check-tech`, `make early`.
+`make cases`, `make xcheck`, `make synth`, `make floorplan`, `make place`, `make cts`,
+`make grt`, `make route`, `make eco`, `make final` (GDS), `make views` (GDS, LEF, Liberty for each
+corner, netlist, SPEF, SDC), `make check-floorplan`, `make check-tech`, `make check-route`,
+`make check-correlation`, `make early`. Each layout stage saves a DEF and is redone only when the
+content of its inputs changes.
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS signs
 off), Verilator, Python 3 with numpy and pytest, OpenROAD (pictures) and the team's synthesis,
@@ -79,7 +82,7 @@ runs each step. `build/` is the output folder; link it to a cache folder if you 
 | `tests/` | model tests, generated cases, unit benches, the four-state reset check |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the Tcl flow library (`flow/lib`) and the block's own files (`flow/pbs_core`) |
-| `scripts/` | own checks of the floorplan and technology set-up |
+| `scripts/` | own checks of the floorplan, scan chains, technology set-up and delay correlation, and the picture scaler |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, unit signals, review results |
 | `runs/` | run table and records |
