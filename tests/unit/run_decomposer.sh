@@ -3,7 +3,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-out=build/unit_store/decomposer
+out=${UNIT_OUT:-build/unit_store}/decomposer
 runs=${RUNS:-2048}
 mkdir -p "$out"
 

@@ -4,7 +4,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-out=build/unit_fft/fft
+out=${UNIT_OUT:-build/unit_fft}/fft
 mkdir -p "$out"
 
 verilator --binary --timing --assert -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-out=build/unit_store/in_port
+out=${UNIT_OUT:-build/unit_store}/in_port
 mkdir -p "$out"
 
 python3 tests/unit/gen_in_port.py --out "$out"

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-out=build/unit_fft/mac
+out=${UNIT_OUT:-build/unit_fft}/mac
 mkdir -p "$out"
 
 python3 tests/unit/gen_mac.py --out "$out"

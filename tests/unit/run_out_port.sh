@@ -3,7 +3,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-out=build/unit_store/out_port
+out=${UNIT_OUT:-build/unit_store}/out_port
 mkdir -p "$out"
 
 verilator --binary --timing --assert -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \

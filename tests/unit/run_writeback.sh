@@ -3,7 +3,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-out=build/unit_store/writeback
+out=${UNIT_OUT:-build/unit_store}/writeback
 steps=${STEPS:-24}
 mkdir -p "$out"
 
