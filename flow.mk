@@ -93,7 +93,7 @@ $(STAGE_DIR)/3_scan_chains.def: $(STAGE_DIR)/.scan_chains.sum
 	$(STAGE_ENV) $(TIMED) $(PNR) flow/lib/scan_stitch.tcl > $(STAGE_DIR)/scan_stitch.log 2>&1
 
 $(STAGE_DIR)/.detail_place.sum: $(STAGE_DIR)/3_scan_chains.def FORCE
-	$(call checksums,$< $(INIT_FILES) flow/lib/place_detail.tcl,)
+	$(call checksums,$< $(INIT_FILES) flow/lib/summary.tcl flow/lib/place_detail.tcl,)
 
 $(STAGE_DIR)/4_detail_place.def: $(STAGE_DIR)/.detail_place.sum
 	$(STAGE_ENV) $(TIMED) $(PNR) flow/lib/place_detail.tcl > $(STAGE_DIR)/detail_place.log 2>&1

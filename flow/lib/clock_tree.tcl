@@ -69,6 +69,7 @@ foreach corner {slow fast} {
   report_checks -path_delay min -scenes $corner -group_path_count 5 -endpoint_path_count 1 -digits 1 > $reports/clock_tree_hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/clock_tree_drv.rpt
+write_endpoints $reports/cts_endpoints.tsv
 write_summary $reports/clock_tree_summary.rpt cts [concat $built [list hold_buffers $hold_buffers]]
 
 write_def $stage_dir/5_clock_tree.def

@@ -19,6 +19,7 @@ read_spef $stage_dir/5_detail_route.spef
 set routed [list setup_wns_routed_ps [format %.1f [sta::worst_slack -max]] \
   hold_wns_routed_slow_ps [format %.1f [sta::worst_slack -min -scene slow]] \
   hold_wns_routed_fast_ps [format %.1f [sta::worst_slack -min -scene fast]]]
+write_endpoints $reports/drt_endpoints.tsv
 
 # The endpoints of the global-route stage's worst paths, on the same netlist with extracted
 # wires, for the delay of the routes' estimate against extraction.

@@ -26,6 +26,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_clock_skew > $reports/final_clock_skew.rpt
 report_clock_latency >> $reports/final_clock_skew.rpt
 
+# the endpoints that each stage found worst, on the extracted wires
+set endpoints {}
+foreach stage {place cts grt drt} {
+  set table [open $reports/${stage}_endpoints.tsv]
+  gets $table
+  while {[gets $table line] >= 0} {
+    lappend endpoints [lindex [split $line \t] 0]
+  }
+  close $table
+}
+write_endpoints $reports/final_endpoints.tsv [lsort -unique $endpoints]
+
 # markers that the router left at the end of the last routing
 set markers 0
 set drc [open $reports/eco_drc.rpt]

@@ -1,4 +1,5 @@
 source flow/lib/init.tcl
+source flow/lib/summary.tcl
 open_stage $stage_dir/3_scan_chains.def
 source flow/lib/supplies.tcl
 
@@ -26,5 +27,8 @@ repair_timing -setup -setup_margin $setup_margin(place)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+estimate_parasitics -placement
+write_endpoints $stage_dir/reports/place_endpoints.tsv
 
 write_def $stage_dir/4_detail_place.def

@@ -28,6 +28,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/global_route_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_drv.rpt
+write_endpoints $reports/grt_endpoints.tsv
 
 # The 200 worst setup paths at the slow corner, to hold against extraction later: the delay
 # runs from the launching clock pin to the endpoint.

@@ -45,3 +45,36 @@ proc write_summary {path stage {extra {}}} {
   }
   close $summary
 }
+
+# Setup slack at the slow corner by endpoint, one "endpoint slack_ps" a line: the 200 worst, or
+# the endpoints given. An endpoint that the netlist no longer has, or that no path reaches, is
+# left out, so a reader can tell it from a slack.
+proc write_endpoints {path {endpoints {}}} {
+  set found {}
+  if {![llength $endpoints]} {
+    foreach timing_path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1] {
+      lappend found [list [get_full_name [get_property $timing_path endpoint]] [get_property $timing_path slack]]
+    }
+    set found [lsort -unique -index 0 [lsort -real -decreasing -index 1 $found]]
+    set found [lrange [lsort -real -index 1 $found] 0 199]
+  }
+  foreach endpoint $endpoints {
+    set target [get_pins -quiet $endpoint]
+    if {$target eq ""} {
+      set target [get_ports -quiet $endpoint]
+    }
+    if {$target eq ""} {
+      continue
+    }
+    set timing_path [find_timing_paths -path_delay max -scenes slow -to $target -group_path_count 1 -endpoint_path_count 1]
+    if {$timing_path ne ""} {
+      lappend found [list $endpoint [get_property $timing_path slack]]
+    }
+  }
+  set table [open $path w]
+  puts $table "endpoint\tslack_ps"
+  foreach row $found {
+    puts $table [format "%s\t%.1f" {*}$row]
+  }
+  close $table
+}
