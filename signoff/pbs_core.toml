@@ -1,4 +1,4 @@
-include = "signoff/pbs_core.limits.toml"
+include = ["signoff/pbs_core.limits.toml", "signoff/pbs_core.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -49,3 +49,32 @@ to_ns = "workload_end_ns"
 [[coverage.exclude]]
 module = "pbs_fft_rom"
 reason = "the generated table holds R[e] for every e, but the twiddle stages form only 127 exponents ((64 / h) n3 (k1 + 2 k2) for h = 64, 16, 4), so the other 129 case arms are never read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req", "u_apb_regs.ack", "u_apb_regs.needs_config", "u_core_reset_sync.held_n"]
+reason = "levels of the register channel's four-phase handshake, the configuration flag and the core's reset state, each held until the other side answers, through two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta_n", "u_port_reset_sync.meta_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-stage reset synchronizers of the core and of the ports"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset_sync.meta_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the register side's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_cmd", "u_apb_regs.hold_index", "u_apb_regs.hold_data", "u_apb_regs.hold_re"]
+reason = "command, table index and data held from before req rises until ack has been seen, and taken by the core only on the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.core_rdata", "u_apb_regs.core_error"]
+reason = "written by the core in the cycle that raises ack and held until req falls, and read by the register side only on the synchronized ack"
