@@ -69,3 +69,13 @@ Area is standard-cell area without macros.
      - +11.0 at FF
      - none beyond the real capacity
      - 0
+   * - `east port registered <r11_east_port_route.rst>`_
+     - 10efb26
+     - final (routed, filled, extracted)
+     - 221,195
+     - 29,862
+     - +8.2
+     - 0
+     - +10.2 at FF
+     - none beyond the real capacity
+     - 0
