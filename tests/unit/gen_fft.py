@@ -20,14 +20,19 @@ def write_hex(path, values, digits):
         handle.writelines(f"{int(value) & ((1 << (4 * digits)) - 1):0{digits}x}\n" for value in values)
 
 
-def lane_words(lanes, mask):
+def lane_words(lanes, mask, count):
+    """One word a cycle: both lanes side by side, or at one lane lane 0 and then lane 1."""
     words = []
-    for p in range(256):
-        word = 0
-        parts = (lanes[0][0][p], lanes[0][1][p], lanes[1][0][p], lanes[1][1][p])
-        for index, part in enumerate(parts):
-            word |= (int(part) & mask) << (32 * index)
-        words.append(word)
+    if count == 2:
+        for p in range(256):
+            word = 0
+            parts = (lanes[0][0][p], lanes[0][1][p], lanes[1][0][p], lanes[1][1][p])
+            for index, part in enumerate(parts):
+                word |= (int(part) & mask) << (32 * index)
+            words.append(word)
+    else:
+        for lane in lanes:
+            words += [(int(lane[0][p]) & mask) | (int(lane[1][p]) & mask) << 32 for p in range(256)]
     return words
 
 
@@ -41,7 +46,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random-tables", action="store_true")
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=2)
     args = parser.parse_args()
+    frame = 256 * (3 - args.lanes)
     os.makedirs(args.out, exist_ok=True)
 
     rng = np.random.default_rng(args.seed)
@@ -67,10 +74,12 @@ def main():
                 digits = rng.integers(-128, 128, 1024).astype(np.int64)
             forward_count += 1
             words = [sum((int(digits[m + 256 * p]) & 0xFF) << (8 * p) for p in range(4)) for m in range(256)]
+            if args.lanes == 1:
+                words += words
             result = pm.forward_transform(pm.digit_lanes(digits), tw, td)
             kinds.append(0x20 | tag)
             inputs += words
-            outputs += lane_words(result, pm.MASK32)
+            outputs += lane_words(result, pm.MASK32, args.lanes)
         elif kind == "I":
             values = rng.integers(-(1 << 31), 1 << 31, (2, 2, 256)).astype(np.int64)
             if slot == len(SCHEDULE) - 2:
@@ -80,12 +89,12 @@ def main():
             untwisted = pm.untwist_lanes(y, tw)
             result = ((untwisted[0][0], untwisted[1][0]), (untwisted[0][1], untwisted[1][1]))
             kinds.append(0x30 | tag)
-            inputs += lane_words(lanes, pm.MASK32)
-            outputs += lane_words(result, 0xFFF)
+            inputs += lane_words(lanes, pm.MASK32, args.lanes)
+            outputs += lane_words(result, 0xFFF, args.lanes)
         else:
             kinds.append(0)
-            inputs += [0] * 256
-            outputs += [0] * 256
+            inputs += [0] * frame
+            outputs += [0] * frame
 
     write_hex(os.path.join(args.out, "kinds.hex"), kinds, 2)
     write_hex(os.path.join(args.out, "in.hex"), inputs, 32)
