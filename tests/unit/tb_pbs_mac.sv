@@ -1,7 +1,13 @@
-module tb_pbs_mac;
+module tb_pbs_mac #(
+  parameter int LANES = 2
+);
 
-  localparam int LATENCY = 282;
-  localparam int SLOT = 1536;
+  // one lane doubles every frame; lane 0 elements come first, then lane 1
+  localparam int FRAME = LANES == 1 ? 512 : 256;
+  localparam int INDEX_BITS = LANES == 1 ? 9 : 8;
+  localparam int DATA_BITS = 64 * LANES;
+  localparam int LATENCY = LANES == 1 ? 538 : 282;
+  localparam int SLOT = 6 * FRAME;
   localparam int FIRST_SLOT = 1024;
   localparam int SLOTS = 5;
 
@@ -16,13 +22,13 @@ module tb_pbs_mac;
   logic         pre_first;
   logic         pre_dir;
   logic [3:0]   pre_tag;
-  logic [7:0]   pre_index;
+  logic [INDEX_BITS-1:0] pre_index;
   logic         out_valid;
   logic         out_first;
   logic         out_dir;
   logic [3:0]   out_tag;
-  logic [7:0]   out_index;
-  logic [127:0] out_data;
+  logic [INDEX_BITS-1:0] out_index;
+  logic [DATA_BITS-1:0] out_data;
   logic         key_rd_en;
   logic         key_rd_half;
   logic [1:0]   key_rd_row;
@@ -34,9 +40,9 @@ module tb_pbs_mac;
   logic         inv_valid;
   logic         inv_first;
   logic [3:0]   inv_tag;
-  logic [127:0] inv_data;
+  logic [DATA_BITS-1:0] inv_data;
 
-  pbs_mac u_dut (.*);
+  pbs_mac #(.LANES(LANES)) u_dut (.*);
 
   logic [127:0] keys [2048];
   logic [127:0] forward [3 * 1024];
@@ -68,8 +74,8 @@ module tb_pbs_mac;
     logic         first;
     logic         dir;
     logic [3:0]   tag;
-    logic [7:0]   index;
-    logic [127:0] data;
+    logic [INDEX_BITS-1:0] index;
+    logic [DATA_BITS-1:0] data;
   } output_t;
 
   function automatic output_t transform_output(int at);
@@ -82,21 +88,23 @@ module tb_pbs_mac;
     since = at - FIRST_SLOT - LATENCY;
     if (since >= 0) begin
       slot = since / SLOT;
-      frame = (since % SLOT) / 256;
-      element = since % 256;
+      frame = (since % SLOT) / FRAME;
+      element = since % FRAME;
       if (slot < SLOTS && frame < 4 && forward_data[slot] >= 0) begin
+        logic [127:0] word;
+        word = forward[forward_data[slot] * 1024 + frame * 256 + element % 256];
         value.valid = 1'b1;
         value.dir = 1'b0;
         value.tag = {1'(forward_set[slot]), 1'(forward_set[slot]), 2'(frame)};
-        value.data = forward[forward_data[slot] * 1024 + frame * 256 + element];
+        value.data = (LANES == 1) ? DATA_BITS'(word >> (64 * (element / 256))) : DATA_BITS'(word);
       end else if (slot < SLOTS && frame >= 4 && frame < 6) begin
         value.valid = 1'b1;
         value.dir = 1'b1;
         value.tag = {1'b0, 2'(slot), 1'(frame - 4)};
-        value.data = {4{32'(at) * 32'h9e3779b9}};
+        value.data = {(2 * LANES){32'(at) * 32'h9e3779b9}};
       end
       value.first = value.valid && element == 0;
-      value.index = value.valid ? 8'(element) : 8'h00;
+      value.index = value.valid ? INDEX_BITS'(element) : '0;
     end
     return value;
   endfunction
@@ -114,7 +122,7 @@ module tb_pbs_mac;
                                                             ahead.index};
     {out_valid, out_first, out_dir, out_tag, out_index, out_data} <= now;
     slot = (next - FIRST_SLOT) / SLOT;
-    inv_start <= next >= FIRST_SLOT && (next - FIRST_SLOT) % SLOT == 1020 && slot < SLOTS
+    inv_start <= next >= FIRST_SLOT && (next - FIRST_SLOT) % SLOT == 4 * FRAME - 4 && slot < SLOTS
                  && inverse_set[slot] >= 0;
     inv_set <= (slot < SLOTS && slot >= 0 && inverse_set[slot] >= 0) ? 1'(inverse_set[slot]) : 1'b0;
     inv_q <= 2'(slot);
@@ -137,23 +145,31 @@ module tb_pbs_mac;
       int   slot;
       int   step;
       logic expect_valid;
+      logic [DATA_BITS-1:0] expect_data;
       since = cycle - FIRST_SLOT;
       slot = (since >= 0) ? since / SLOT : -1;
-      step = (since >= 0) ? since % SLOT - 1024 : -1;
-      expect_valid = slot >= 0 && slot < SLOTS && inverse_set[slot] >= 0 && step >= 0 && step < 512;
+      step = (since >= 0) ? since % SLOT - 4 * FRAME : -1;
+      expect_valid = slot >= 0 && slot < SLOTS && inverse_set[slot] >= 0 && step >= 0 && step < 2 * FRAME;
       if (inv_valid !== expect_valid) begin
         errors++;
         if (errors < 10) $display("FAIL inv_valid %b at cycle %0d", inv_valid, cycle);
       end else if (expect_valid) begin
+        // the vectors hold frequencies i and i + 256 side by side; one lane takes them in turn
+        if (LANES == 1) begin
+          expect_data = DATA_BITS'(expected[inverse_data[slot] * 512 + (step / 512) * 256 + step % 256]
+                                   >> (64 * ((step / 256) % 2)));
+        end else begin
+          expect_data = DATA_BITS'(expected[inverse_data[slot] * 512 + step]);
+        end
         checked++;
-        if (inv_first !== (step % 256 == 0) || inv_tag !== {1'b0, 2'(slot), 1'(step / 256)}) begin
+        if (inv_first !== (step % FRAME == 0) || inv_tag !== {1'b0, 2'(slot), 1'(step / FRAME)}) begin
           errors++;
           if (errors < 10) $display("FAIL slot %0d step %0d: first %b tag %h", slot, step, inv_first, inv_tag);
         end
-        if (inv_data !== expected[inverse_data[slot] * 512 + step]) begin
+        if (inv_data !== expect_data) begin
           errors++;
           if (errors < 10) $display("FAIL slot %0d step %0d: data %h, expected %h", slot, step, inv_data,
-                                    expected[inverse_data[slot] * 512 + step]);
+                                    expect_data);
         end
       end
       if (key_rd_en && key_rd_half !== 1'(forward_set[slot < 0 ? 0 : (slot >= SLOTS ? SLOTS - 1 : slot)])
@@ -178,7 +194,7 @@ module tb_pbs_mac;
     rst = 1'b0;
     wait (cycle == FIRST_SLOT + SLOTS * SLOT + 600);
 
-    if (errors == 0 && checked == 4 * 512) begin
+    if (errors == 0 && checked == 4 * 2 * FRAME) begin
       $display("PASS %0d inverse cycles checked after four-row accumulation", checked);
     end else begin
       $display("FAIL %0d errors, %0d inverse cycles checked", errors, checked);
