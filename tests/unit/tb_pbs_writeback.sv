@@ -1,10 +1,16 @@
-module tb_pbs_writeback;
+module tb_pbs_writeback #(
+  parameter int LANES = 2
+);
 
+  // one lane doubles every frame; lane 0 elements come first, then lane 1
+  localparam int FRAME = LANES == 1 ? 512 : 256;
+  localparam int INDEX_BITS = LANES == 1 ? 9 : 8;
+  localparam int DATA_BITS = 64 * LANES;
   localparam int MAX_STEPS = 64;
   // from the side-band of the first inverse element
   localparam int OWNER_FROM = 2;
-  localparam int OWNER_TO = 517;
-  localparam int DONE_AT = 518;
+  localparam int OWNER_TO = 2 * FRAME + 5;
+  localparam int DONE_AT = 2 * FRAME + 6;
 
   logic               clk;
   logic               rst;
@@ -13,18 +19,18 @@ module tb_pbs_writeback;
   logic               pre_valid;
   logic               pre_dir;
   logic [3:0]         pre_tag;
-  logic [7:0]         pre_index;
-  logic [127:0]       pre_data;
+  logic [INDEX_BITS-1:0] pre_index;
+  logic [DATA_BITS-1:0] pre_data;
   logic [3:0]         delay_valid;
   logic [3:0]         delay_dir;
   logic [3:0][3:0]    delay_tag;
-  logic [3:0][7:0]    delay_index;
-  logic [3:0][127:0]  delay_data;
+  logic [3:0][INDEX_BITS-1:0] delay_index;
+  logic [3:0][DATA_BITS-1:0] delay_data;
   logic               out_valid;
   logic               out_dir;
   logic [3:0]         out_tag;
-  logic [7:0]         out_index;
-  logic [127:0]       out_data;
+  logic [INDEX_BITS-1:0] out_index;
+  logic [DATA_BITS-1:0] out_data;
 
   logic [1:0]         writeback_q;
   logic [1:0]         writeback_en;
@@ -90,7 +96,7 @@ module tb_pbs_writeback;
     .east_rdata       (east_rdata)
   );
 
-  pbs_writeback u_dut (
+  pbs_writeback #(.LANES(LANES)) u_dut (
     .clk        (clk),
     .rst        (rst),
     .test_en    (1'b0),
@@ -137,7 +143,7 @@ module tb_pbs_writeback;
     int next;
     if (rst) begin
       window = -1;
-    end else if (pre_valid && pre_dir && pre_tag[0] == 1'b0 && pre_index == 8'd0) begin
+    end else if (pre_valid && pre_dir && pre_tag[0] == 1'b0 && pre_index == '0) begin
       window = 0;
       window_q = pre_tag[2:1];
       first_out = cycle + 4;
@@ -165,15 +171,19 @@ module tb_pbs_writeback;
 
   // called at a falling edge; drives one frame and returns at the falling edge after it
   task automatic drive_frame(logic dir, logic [3:0] tag, int step, int column);
-    for (int p = 0; p < 256; p++) begin
+    for (int element = 0; element < FRAME; element++) begin
+      logic [127:0] word;
+      word = inverse_words[(2 * step + column) * 256 + element % 256];
       pre_valid = 1'b1;
       pre_dir = dir;
       pre_tag = tag;
-      pre_index = 8'(p);
-      if (dir) begin
-        pre_data = inverse_words[(2 * step + column) * 256 + p];
+      pre_index = INDEX_BITS'(element);
+      if (!dir) begin
+        pre_data = DATA_BITS'({$urandom, $urandom, $urandom, $urandom});
+      end else if (LANES == 1) begin
+        pre_data = DATA_BITS'(word >> (64 * (element / 256)));
       end else begin
-        pre_data = {$urandom, $urandom, $urandom, $urandom};
+        pre_data = DATA_BITS'(word);
       end
       @(negedge clk);
     end
