@@ -1,7 +1,12 @@
-module tb_pbs_decomposer;
+module tb_pbs_decomposer #(
+  parameter int LANES = 2
+);
 
+  // one lane sends every digit word twice in a frame of 512 cycles
+  localparam int FRAME = LANES == 1 ? 512 : 256;
+  localparam int WORDS = 4 * FRAME;
   localparam int MAX_RUNS = 2048;
-  localparam int SLOT = 1536;
+  localparam int SLOT = 6 * FRAME;
   localparam int LEAD = 16;
 
   logic               clk;
@@ -74,7 +79,7 @@ module tb_pbs_decomposer;
     .east_rdata       ()
   );
 
-  pbs_decomposer u_dut (
+  pbs_decomposer #(.LANES(LANES)) u_dut (
     .clk        (clk),
     .rst        (rst),
     .test_en    (1'b0),
@@ -103,29 +108,30 @@ module tb_pbs_decomposer;
         last_request = offset - LEAD > last_request ? offset - LEAD : last_request;
       end
       if (fwd_valid) begin
+        int expected_index;
+        expected_index = run_index * 1024 + (fwd_seen / FRAME) * 256 + fwd_seen % 256;
         if (offset != LEAD + fwd_seen) begin
           $display("FAIL run %0d: word %0d at slot cycle %0d", run_index, fwd_seen, offset - LEAD);
           errors++;
         end
-        if (fwd_first != (fwd_seen % 256 == 0)) begin
+        if (fwd_first != (fwd_seen % FRAME == 0)) begin
           $display("FAIL run %0d: first flag %0b on word %0d", run_index, fwd_first, fwd_seen);
           errors++;
         end
-        if (fwd_tag != {expected_tag_high[1:0], 2'(fwd_seen / 256)}) begin
+        if (fwd_tag != {expected_tag_high[1:0], 2'(fwd_seen / FRAME)}) begin
           $display("FAIL run %0d: tag %h on word %0d", run_index, fwd_tag, fwd_seen);
           errors++;
         end
-        if (fwd_digits != expected_digits[run_index * 1024 + fwd_seen]) begin
+        if (fwd_digits != expected_digits[expected_index]) begin
           if (errors < 20) begin
             $display("FAIL run %0d (q %0d, a %0d): frame %0d word %0d digits %h, expected %h",
                      run_index, run_table[run_index][12:11], run_table[run_index][10:0],
-                     fwd_seen / 256, fwd_seen % 256, fwd_digits,
-                     expected_digits[run_index * 1024 + fwd_seen]);
+                     fwd_seen / FRAME, fwd_seen % FRAME, fwd_digits, expected_digits[expected_index]);
           end
           errors++;
         end
         fwd_seen++;
-      end else if (offset >= LEAD && offset < LEAD + 1024) begin
+      end else if (offset >= LEAD && offset < LEAD + WORDS) begin
         $display("FAIL run %0d: no word at slot cycle %0d", run_index, offset - LEAD);
         errors++;
       end
@@ -171,7 +177,7 @@ module tb_pbs_decomposer;
     start_q = 2'(~start_q);
     start_rot = 11'($urandom);
     repeat (spacing - 2) @(negedge clk);
-    if (fwd_seen != 1024) begin
+    if (fwd_seen != WORDS) begin
       $display("FAIL run %0d: %0d words", index, fwd_seen);
       errors++;
     end
@@ -250,7 +256,7 @@ module tb_pbs_decomposer;
   end
 
   initial begin
-    repeat (4000000) @(posedge clk);
+    repeat (4000000 * (3 - LANES)) @(posedge clk);
     $display("FAIL tb_pbs_decomposer: watchdog at run %0d", run_index);
     $finish;
   end
