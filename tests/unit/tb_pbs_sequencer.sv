@@ -1,5 +1,10 @@
-module tb_pbs_sequencer;
+module tb_pbs_sequencer #(
+  parameter int LANES = 2
+);
 
+  // one lane doubles the frame and with it the slot
+  localparam int FRAME = LANES == 1 ? 512 : 256;
+  localparam int SLOT = 6 * FRAME;
   localparam int LATENCY = 400;
   localparam int WRITEBACK_DEPTH = 20;
   localparam int STEPS = 5;
@@ -30,7 +35,7 @@ module tb_pbs_sequencer;
   logic             fft_out_valid;
   logic             fft_out_dir;
   logic [3:0]       fft_out_tag;
-  logic [7:0]       fft_out_index;
+  logic [$clog2(FRAME)-1:0] fft_out_index;
   logic [1:0]       half_full;
   logic             half_release;
   logic             release_half;
@@ -52,7 +57,7 @@ module tb_pbs_sequencer;
   initial clk = 1'b0;
   always #5 clk = ~clk;
 
-  pbs_sequencer u_dut (
+  pbs_sequencer #(.LANES(LANES)) u_dut (
     .clk              (clk),
     .rst              (rst),
     .cfg_enable       (cfg_enable),
@@ -176,7 +181,7 @@ module tb_pbs_sequencer;
 
       // decomposer start: check the grid, schedule four forward frames
       if (dec_start) begin
-        if ((cycle + 16) % 256 != 0) begin
+        if ((cycle + 16) % FRAME != 0) begin
           $display("FAIL start off the grid at cycle %0d", cycle);
           errors++;
         end
@@ -196,13 +201,13 @@ module tb_pbs_sequencer;
         decomposer_since[dec_start_q] = cycle;
         last_start = cycle;
         for (int r = 0; r < 4; r++) begin
-          frame_out_start[(cycle + 16 + 256 * r + LATENCY) % HORIZON] <= 1'b1;
-          frame_out_tag[(cycle + 16 + 256 * r + LATENCY) % HORIZON] <= {dec_start_half, dec_start_set, 2'(r)};
-          frame_out_dir[(cycle + 16 + 256 * r + LATENCY) % HORIZON] <= 1'b0;
+          frame_out_start[(cycle + 16 + FRAME * r + LATENCY) % HORIZON] <= 1'b1;
+          frame_out_tag[(cycle + 16 + FRAME * r + LATENCY) % HORIZON] <= {dec_start_half, dec_start_set, 2'(r)};
+          frame_out_dir[(cycle + 16 + FRAME * r + LATENCY) % HORIZON] <= 1'b0;
         end
       end
       for (int q = 0; q < 4; q++) begin
-        if (decomposer_since[q] >= 0 && cycle - decomposer_since[q] < 16 + 512 && owner_q[q] != 3'd1) begin
+        if (decomposer_since[q] >= 0 && cycle - decomposer_since[q] < 16 + 2 * FRAME && owner_q[q] != 3'd1) begin
           $display("FAIL ciphertext %0d lost its pair during its reads", q);
           errors++;
         end
@@ -210,7 +215,7 @@ module tb_pbs_sequencer;
 
       // inverse and write-back
       if (inv_start) begin
-        if ((cycle + 4) % 256 != 0) begin
+        if ((cycle + 4) % FRAME != 0) begin
           $display("FAIL inverse start off the grid at cycle %0d", cycle);
           errors++;
         end
@@ -220,12 +225,12 @@ module tb_pbs_sequencer;
         end
         decomposer_since[inv_q] = -1;
         for (int c = 0; c < 2; c++) begin
-          frame_out_start[(cycle + 4 + 256 * c + LATENCY) % HORIZON] <= 1'b1;
-          frame_out_tag[(cycle + 4 + 256 * c + LATENCY) % HORIZON] <= {1'b0, inv_q, 1'(c)};
-          frame_out_dir[(cycle + 4 + 256 * c + LATENCY) % HORIZON] <= 1'b1;
+          frame_out_start[(cycle + 4 + FRAME * c + LATENCY) % HORIZON] <= 1'b1;
+          frame_out_tag[(cycle + 4 + FRAME * c + LATENCY) % HORIZON] <= {1'b0, inv_q, 1'(c)};
+          frame_out_dir[(cycle + 4 + FRAME * c + LATENCY) % HORIZON] <= 1'b1;
         end
-        done_at[(cycle + 4 + 512 + LATENCY + WRITEBACK_DEPTH) % HORIZON] <= 1'b1;
-        done_q_at[(cycle + 4 + 512 + LATENCY + WRITEBACK_DEPTH) % HORIZON] <= inv_q;
+        done_at[(cycle + 4 + 2 * FRAME + LATENCY + WRITEBACK_DEPTH) % HORIZON] <= 1'b1;
+        done_q_at[(cycle + 4 + 2 * FRAME + LATENCY + WRITEBACK_DEPTH) % HORIZON] <= inv_q;
       end
       if (done_at[slot]) begin
         done_at[slot] <= 1'b0;
@@ -236,7 +241,7 @@ module tb_pbs_sequencer;
       // transform output side-band
       if (frame_out_start[slot]) begin
         frame_out_start[slot] <= 1'b0;
-        out_left = 256;
+        out_left = FRAME;
         out_tag = frame_out_tag[slot];
         out_dir = frame_out_dir[slot];
         out_index = 0;
@@ -244,7 +249,7 @@ module tb_pbs_sequencer;
       fft_out_valid <= out_left > 0;
       fft_out_tag <= out_tag;
       fft_out_dir <= out_dir;
-      fft_out_index <= 8'(out_index);
+      fft_out_index <= $bits(fft_out_index)'(out_index);
       if (out_left > 0) begin
         out_left = out_left - 1;
         out_index = out_index + 1;
@@ -345,17 +350,17 @@ module tb_pbs_sequencer;
     rst = 1'b0;
     cfg_enable = 1'b1;
 
-    run_batch(4, 1536);
+    run_batch(4, SLOT);
     // the write-back model raises done one cycle after its calendar slot
-    if (step_latency_max != 32'(16 + 1536 + 1024 + 512 + LATENCY + WRITEBACK_DEPTH + 1)) begin
+    if (step_latency_max != 32'(16 + SLOT + 4 * FRAME + 2 * FRAME + LATENCY + WRITEBACK_DEPTH + 1)) begin
       $display("FAIL step latency %0d", step_latency_max);
       errors++;
     end
     // one ciphertext waits for its write-back, then starts on the next frame boundary
-    run_batch(1, 14 * 256);
-    run_batch(2, 1536);
-    run_batch(3, 1536);
-    run_batch(4, 1536);
+    run_batch(1, LANES == 1 ? 13 * FRAME : 14 * FRAME);
+    run_batch(2, SLOT);
+    run_batch(3, SLOT);
+    run_batch(4, SLOT);
 
     // enable cleared: the running slot ends and nothing starts
     batch_size = 4;
@@ -403,7 +408,7 @@ module tb_pbs_sequencer;
   end
 
   initial begin
-    #20000000;
+    #(20000000 * (3 - LANES));
     $display("FAIL tb_pbs_sequencer: watchdog");
     $finish;
   end
