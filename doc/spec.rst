@@ -33,7 +33,7 @@ Parameters
    * - gadget
      - two levels, base 256, from the top 16 bits
    * - ``LANES``
-     - transform lanes; 2 (the only value built, see *Size parameter*)
+     - transform lanes, 2 (the default) or 1, see *Size parameter*
    * - clock
      - ``core_clk`` 740.7 ps; ``apb_pclk`` 10 ns, asynchronous to it
 
@@ -276,7 +276,8 @@ that starts with the reset. In frames 0 to 3 the transform takes the forward of 
 (A level 1, B level 1, A level 2, B level 2), and in frames 4 and 5 the inverse of the ciphertext
 of the previous slot (column 0, then column 1). Four slots, one for each ciphertext of the batch,
 make a rotation, which uses one GGSW. A batch of four ciphertexts takes S rotations, so
-630 x 4 x 1,536 = 3,870,720 cycles.
+630 x 4 x 1,536 = 3,870,720 cycles. The figures of this section are for two lanes. At one lane
+every one of them doubles (see *Size parameter*).
 
 A slot whose ciphertext can't start runs as an idle slot: its forward frames are empty, the
 inverse of the previous slot runs as usual, and the slot, rotation and key do not advance. A
@@ -321,7 +322,7 @@ Units
        level-1 digits to the transform and replays level-2 digits from the digit buffer
    * - transform engine
      - ``pbs_fft``
-     - twist, two-lane 512-point pipeline with delay lines, untwist; owns the two tables
+     - twist, 512-point pipeline of one or two lanes with delay lines, untwist; owns the two tables
    * - MAC
      - ``pbs_mac``
      - multiplies forward output by both key columns, accumulates in the FFT-domain accumulators,
@@ -400,7 +401,7 @@ Memories
    * - delay lines
      - 4
      - 2 x fakeregfile_128x64, 2 x fakeregfile_64x64
-     - the 128 and 64 delays of each lane
+     - the 128 and 64 delays of each lane (one lane: see *Size parameter*)
    * - tables
      - 2
      - fakeram_256x64
@@ -460,8 +461,107 @@ the rows. The block's supply pins are its M9 straps.
 Size parameter
 ==============
 
-The requirements accept ``LANES`` of 1 or 2. The RTL is built for 2, the default; at 1 the slot
-would take 3,072 cycles. See the README for the state of ``LANES`` = 1.
+``LANES`` sets the number of transform lanes, 2 (the default) or 1. The arithmetic of this
+specification does not depend on it, and the east output is the same at both values. One lane
+carries the 512 samples of a frame in 512 cycles: input sample n in cycle n, and output element
+p of lane l in cycle 256 l + p. The frame and the slot take twice as many cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``LANES`` = 2
+     - ``LANES`` = 1
+   * - frame
+     - 256 cycles
+     - 512 cycles
+   * - slot, and one external product in steady state
+     - 1,536 cycles
+     - 3,072 cycles
+   * - batch of four ciphertexts and 630 steps
+     - 3,870,720 cycles
+     - 7,741,440 cycles
+   * - step of a batch of one ciphertext
+     - 3,584 cycles
+     - 7,168 cycles
+   * - transform latency L
+     - 282 cycles
+     - 538 cycles
+   * - step latency, 16 + 2 slots + L + W
+     - 3,372 cycles
+     - 6,700 cycles
+   * - limit on the step latency
+     - 4,000 cycles
+     - 8,000 cycles
+
+Transform at one lane
+---------------------
+
+The cross stage becomes a delay-feedback stage with a delay of 256. Sample n waits in the line
+for sample n + 256, u[n] leaves at once, and the difference goes back into the line, so the stage
+emits u[0] to u[255] and then the differences in the first half of the next frame. The stage
+computes ``half`` and ``wrap32`` exactly as the cross stage does. The ``TD`` multiplier follows
+it and takes the factor (2^30, 0) for the elements of u, since cmul by that factor returns its
+operand unchanged, and ``TD[n]`` (conjugated in the inverse) for difference n. ``TD`` is read only
+for the differences. The 256-point stages of lane 0 then take u and v as two frames of 256
+elements.
+
+A forward frame carries every digit word twice. The transform takes digit positions 0 and 2
+(sample m) in cycle m and positions 1 and 3 (sample m + 256) in cycle 256 + m, with the twist
+factor f(m) or f(m + 256) from the same table read. An inverse frame carries frequency k in
+cycle k. The untwist takes g(n0) and g(n0 + 256) in the first half of the output frame and
+g(n0 + 1) and g(n0 + 257) in the second, from the same table reads as at two lanes.
+
+The line of 256 samples is made of the lane 1 macros of two lanes, so that the 256-point stages
+keep their own macros and registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay
+     - ``LANES`` = 2
+     - ``LANES`` = 1
+   * - 256
+     -
+     - one fakeregfile_128x64, one fakeregfile_64x64 and 64 registers in series
+   * - 128
+     - one fakeregfile_128x64 in each lane
+     - one fakeregfile_128x64
+   * - 64
+     - one fakeregfile_64x64 in each lane
+     - one fakeregfile_64x64
+   * - 32 to 1
+     - registers in each lane
+     - registers
+
+Decomposer at one lane
+----------------------
+
+The decomposer reads every accumulator word twice, once for each half of its frame, so that its
+streams again book both banks of the pair in every cycle of frames 0 and 1. It sends the whole
+digit word in both halves, and the transform picks the positions. Because no bank access is free
+while the streams pop, a word lost to a collision is never made up, and one lane meets twice as
+many bank seams in a frame. With eight entries 2,032 of the 2,048 mask values miss a pop. Each
+stream therefore has sixteen entries and issues at most twelve words ahead, which misses no pop
+for any mask value. Level-2 digits are written on the first pass, and each digit-buffer entry is
+read once in each half of a level-2 frame.
+
+MAC at one lane
+---------------
+
+Element p of lane l arrives in cycle 256 l + p. The MAC reads key word p of the row in both
+halves of the frame and takes the two fields of lane l, so the key buffer and the key stream keep
+their layout. It forms the two column products of the one lane and reads and writes macros
+8s + 4c + 2l + p[0] of both columns. The inverse unload reads frequency k in cycle k of each
+column frame, from macro 8s + 4c + 2 (k mod 2) + k[8] at address br7(k[7:1]).
+
+Write-back at one lane
+----------------------
+
+The pair of output cycles 256 l + 2t and 256 l + 2t + 1 completes one accumulator word,
+2 br7(t) + l: the even element adds into positions 0 and 2 and the odd one into positions 1 and
+3. The write-back reads that word from bank side l xor t[0] two cycles after the even element's
+side-band and writes it two cycles after the odd element, so reads and writes still take turns.
 
 Reference model
 ===============

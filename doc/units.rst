@@ -5,13 +5,14 @@ toliara-pbs unit signals
 These are the signals between the units of ``pbs_core``. Every unit has ``clk`` (``core_clk``),
 ``rst`` (the synchronized core reset, active high) and ``test_en`` (``scan_en`` or ``test_mode``,
 for its clock gates). Times are in cycles of ``core_clk``. T is the first cycle of a slot, on the
-256-cycle frame grid. Single-bit events are one-cycle pulses.
+frame grid. F is the frame length, 256 cycles at ``LANES`` = 2 and 512 at ``LANES`` = 1.
+Single-bit events are one-cycle pulses.
 
 Frame grid and tags
 ===================
 
 The sequencer starts slots only at frame boundaries, so every frame that enters the transform
-starts 256 k cycles after every earlier one. A frame carries a 4-bit tag:
+starts k F cycles after every earlier one. A frame carries a 4-bit tag:
 
 .. list-table::
    :header-rows: 1
@@ -35,25 +36,50 @@ Transform engine ``pbs_fft``
      - meaning
    * - ``fwd_valid``, ``fwd_first``, ``fwd_tag[3:0]``, ``fwd_digits[31:0]``
      - in
-     - a forward frame: 256 consecutive cycles of valid, first on the first; one digit word a
+     - a forward frame: F consecutive cycles of valid, first on the first; one digit word a
        cycle, 8-bit signed digits, position 0 in [7:0]
-   * - ``inv_valid``, ``inv_first``, ``inv_tag[3:0]``, ``inv_data[127:0]``
+   * - ``inv_valid``, ``inv_first``, ``inv_tag[3:0]``, ``inv_data[D-1:0]``
      - in
      - an inverse frame: lane 0 real [31:0], imaginary [63:32], lane 1 real [95:64], imaginary
        [127:96]
    * - ``tbl_we``, ``tbl_sel``, ``tbl_index[7:0]``, ``tbl_wdata[63:0]``
      - in
      - table write (0 ``TW``, 1 ``TD``); only while no frame is in flight
-   * - ``pre_valid``, ``pre_first``, ``pre_dir``, ``pre_tag[3:0]``, ``pre_index[7:0]``
+   * - ``pre_valid``, ``pre_first``, ``pre_dir``, ``pre_tag[3:0]``, ``pre_index[I-1:0]``
      - out
      - the output side-band, exactly 4 cycles ahead of ``out_*``
-   * - ``out_valid``, ``out_first``, ``out_dir``, ``out_tag[3:0]``, ``out_index[7:0]``,
-       ``out_data[127:0]``
+   * - ``out_valid``, ``out_first``, ``out_dir``, ``out_tag[3:0]``, ``out_index[I-1:0]``,
+       ``out_data[D-1:0]``
      - out
      - output element ``out_index`` of each lane (forward: X; inverse: untwisted value), same
        layout as ``inv_data``; ``out_dir`` 1 for an inverse frame
 
-A frame leaves exactly ``LATENCY`` = 282 cycles after it entered (a localparam of ``pbs_fft``).
+The widths and the order of a frame follow ``LANES``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``LANES`` = 2
+     - ``LANES`` = 1
+   * - data width D of ``inv_data``, ``out_data``
+     - 128, both lanes
+     - 64, the element of the cycle in the lane 0 fields
+   * - index width I of ``pre_index``, ``out_index``
+     - 8, the position p
+     - 9, 256 l + p for element p of lane l
+   * - forward input in cycle c
+     - digit word c
+     - digit word c mod 256, the transform takes positions 0 and 2 for c < 256 and 1 and 3 for
+       c >= 256
+   * - inverse input in cycle c
+     - frequencies c and c + 256
+     - frequency c
+   * - ``LATENCY``
+     - 282
+     - 538
+
+A frame leaves exactly ``LATENCY`` cycles after it entered (a localparam of ``pbs_fft``).
 ``fwd_valid`` and ``inv_valid`` are never 1 in the same cycle. The frame grid of ``pbs_fft`` counts
 from the reset: the first cycle after ``rst`` is grid cycle 0, and the transform fetches a frame's
 first twist factors 9 cycles before the frame arrives, so a frame must start on the grid (an
@@ -74,13 +100,14 @@ MAC ``pbs_mac``
      - forward frames only are used (``dir`` 0)
    * - ``key_rd_en``, ``key_rd_half``, ``key_rd_row[1:0]``, ``key_rd_addr[7:0]``
      - out
-     - key buffer read, data in ``key_rd_data[127:0]`` two cycles later
+     - key buffer read, data in ``key_rd_data[127:0]`` two cycles later; one lane reads word p
+       in both halves of a frame
    * - ``inv_start``, ``inv_set``, ``inv_q[1:0]``
      - in
-     - from the sequencer at T + 1024 - 4: read set ``inv_set`` back for the inverse
-   * - ``inv_valid``, ``inv_first``, ``inv_tag[3:0]``, ``inv_data[127:0]``
+     - from the sequencer at T + 4 F - 4: read set ``inv_set`` back for the inverse
+   * - ``inv_valid``, ``inv_first``, ``inv_tag[3:0]``, ``inv_data[D-1:0]``
      - out
-     - to the transform, from T + 1024 for 512 cycles (column 0, then column 1)
+     - to the transform, from T + 4 F for 2 F cycles (column 0, then column 1)
 
 Key port ``pbs_key_port``
 =========================
@@ -137,7 +164,7 @@ Decomposer ``pbs_decomposer``
      - reads only
    * - ``fwd_*``
      - out
-     - frames 0 to 3 from T to T + 1023
+     - frames 0 to 3 from T to T + 4 F - 1
 
 Write-back ``pbs_writeback``
 ============================
@@ -153,7 +180,7 @@ Write-back ``pbs_writeback``
      - inverse frames only (``dir`` 1)
    * - bank pair port
      - out, in
-     - read and write
+     - read and write, both banks of the pair at two lanes and one bank at one lane
    * - ``done``, ``done_q[1:0]``
      - out
      - the last word of ciphertext q's step is written
