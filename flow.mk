@@ -7,6 +7,7 @@ THREADS ?= 8
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 KLAYOUT ?= klayout
+OPENROAD ?= openroad
 
 include tools/tools.mk
 
@@ -33,7 +34,7 @@ define checksums
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE tech synth floorplan scan place place-report place-image cts grt route eco final views check-floorplan check-tech check-route check-correlation
+.PHONY: FORCE tech synth floorplan scan place place-report place-image cts grt route eco final views check-floorplan check-tech check-route check-correlation check-rc check-margins
 FORCE:
 
 # technology set-up
@@ -216,6 +217,18 @@ check-route: $(STAGE_DIR)/6_final.def
 check-correlation: $(STAGE_DIR)/5_eco.def
 	$(PYTHON) scripts/check_correlation.py --estimated $(STAGE_DIR)/reports/global_route_paths.tsv \
 	--extracted $(STAGE_DIR)/reports/routed_paths.tsv
+
+# unit R and C of the set-up against OpenRCX's averages on the final layout
+check-rc: $(STAGE_DIR)/reports/layer_rc_extracted.tsv
+	$(PYTHON) scripts/check_rc.py --setup $(TECH_DIR)/layer_rc.tcl --extracted $<
+
+$(STAGE_DIR)/reports/layer_rc_extracted.tsv: $(STAGE_DIR)/6_final.def flow/lib/report_rc.tcl
+	TECH_DIR=$(TECH_DIR) STAGE_DIR=$(STAGE_DIR) $(TIMED) $(OPENROAD) -threads 1 -no_splash -exit flow/lib/report_rc.tcl \
+	> $(STAGE_DIR)/report_rc.log 2>&1
+
+# each stage's slack less its margin against the extracted slack of its worst endpoints
+check-margins: $(STAGE_DIR)/6_final.def
+	$(PYTHON) scripts/check_margins.py --reports $(STAGE_DIR)/reports --margins flow/lib/stages.tcl
 
 check-tech: $(STAGE_DIR)/4_detail_place.def
 	$(PYTHON) scripts/check_tech.py --tech-dir $(TECH_DIR) --lef-dir $(KIT_LEF_DIR) --clock-ports $(CLOCK_PORTS) \
