@@ -69,6 +69,16 @@ Area is standard-cell area without macros.
      - +11.0 at FF
      - none beyond the real capacity
      - 0
+   * - `one transform lane <r06_lanes.rst>`_
+     - a2165b0
+     - synthesis, ``LANES`` = 1 and 2
+     - 137,712 at one lane, 191,006 at two
+     - 18,605 and 24,891
+     - -299 and -297 (estimates)
+     -
+     -
+     -
+     -
    * - `east port registered <r11_east_port_route.rst>`_
      - 10efb26
      - final (routed, filled, extracted)
