@@ -23,6 +23,19 @@ RESERVED_LAYER = "M7"
 RESERVED_EVERY = 3
 RESERVED_INDEX = 2
 
+# Unit R (kohm/um) and C (fF/um, ground and coupling) of the signal layers: OpenRCX's averages
+# over the wire segments of the routed block, from the kit's rules. They replace the kit's own
+# values, which were fitted to whole nets of other designs and came out 12 to 56% high on M2 to
+# M5 here.
+MEASURED_LAYER_RC = {
+    "M2": (2.9713e-02, 1.6027e-01),
+    "M3": (3.1287e-02, 1.4187e-01),
+    "M4": (1.8037e-02, 1.6842e-01),
+    "M5": (1.8993e-02, 1.5764e-01),
+    "M6": (1.1880e-02, 1.7172e-01),
+    "M7": (1.2510e-02, 1.4587e-01),
+}
+
 CLOCK_BUFFERS = ["BUFx4", "BUFx6f", "BUFx8", "BUFx12f", "BUFx16f"]
 CLOCK_CELL_PATTERNS = ["BUFx*", "CKINVDCx*", "ICGx*"]
 
@@ -145,6 +158,7 @@ def write_layer_rc(kit, out):
             values[options["-layer"]] = (float(options["-resistance"]), float(options["-capacitance"]))
             continue
         lines.append(line.strip())
+    values.update(MEASURED_LAYER_RC)
     rules = read_text(os.path.join(kit, "rcx_patterns.rules"))
     for layer in POWER_LAYERS:
         values[layer] = upper_layer_rc(rules, int(layer[1:]))
