@@ -1,9 +1,11 @@
 # Setup margins in ps by stage. The slack a stage reports, less its margin, is meant to land on
-# the slack after extraction, so each value is the average optimism that stage showed. They are
-# first guesses until the routed runs are correlated.
-set setup_margin(place) 45
-set setup_margin(cts) 30
-set setup_margin(grt) 15
+# the slack after extraction, so each margin is the mean of the stage's slack less the extracted
+# slack of its 200 worst endpoints, rounded to 5 ps. Every stage reads worse than extraction,
+# partly because the later repairs still mend those endpoints, so the margins are negative or
+# zero and a stage's repair may stop short of zero slack.
+set setup_margin(place) -10
+set setup_margin(cts) -40
+set setup_margin(grt) -5
 set setup_margin(drt) 0
 
 set hold_margin 10
