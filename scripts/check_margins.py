@@ -14,6 +14,9 @@ GAP_TOLERANCE_PS = 20.0
 
 
 def read_margins(path):
+    if not os.path.exists(path):
+        print(f"MISS  no {path}")
+        sys.exit(1)
     margins = {}
     for stage, value in re.findall(r"^\s*set\s+setup_margin\((\w+)\)\s+(\S+)", open(path).read(), re.M):
         margins[stage] = float(value)
@@ -21,6 +24,9 @@ def read_margins(path):
 
 
 def read_slacks(path):
+    if not os.path.exists(path):
+        print(f"MISS  no {path}")
+        sys.exit(1)
     with open(path) as handle:
         rows = list(csv.DictReader(handle, delimiter="\t"))
     if not rows or set(rows[0]) != {"endpoint", "slack_ps"}:
@@ -42,8 +48,8 @@ def main():
           f"{'mean gap':>10}{'spread':>8}{'range':>18}")
     for stage in STAGES:
         path = os.path.join(args.reports, f"{stage}_endpoints.tsv")
-        if stage not in margins or not os.path.exists(path):
-            print(f"MISS  {stage:6}no margin in {args.margins}" if stage not in margins else f"MISS  {stage:6}no {path}")
+        if stage not in margins:
+            print(f"MISS  {stage:6}no margin in {args.margins}")
             misses += 1
             continue
         slacks = read_slacks(path)

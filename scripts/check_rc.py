@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import os
 import re
 import sys
 
@@ -12,7 +13,14 @@ RESISTANCE_UNITS = {"ohm": 1.0, "kohm": 1e3}
 CAPACITANCE_UNITS = {"fF": 1.0, "pF": 1e3}
 
 
+def require(path):
+    if not os.path.exists(path):
+        print(f"MISS  no {path}")
+        sys.exit(1)
+
+
 def read_setup(path):
+    require(path)
     text = open(path).read()
     units = re.search(r"^#.*resistance \((\w+)/um\) and capacitance \((\w+)/um\)", text, re.M)
     if not units or units.group(1) not in RESISTANCE_UNITS or units.group(2) not in CAPACITANCE_UNITS:
@@ -31,6 +39,7 @@ def read_setup(path):
 
 
 def read_extracted(path):
+    require(path)
     layers = {}
     with open(path) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
