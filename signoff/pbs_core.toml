@@ -58,7 +58,7 @@ reason = "levels of the register channel's four-phase handshake, the configurati
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.meta_n", "u_port_reset_sync.meta_n"]
+to = ["u_core_reset_sync.meta_n", "u_core_reset_sync_ports.meta_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the two-stage reset synchronizers of the core and of the ports"
 
