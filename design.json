@@ -81,6 +81,7 @@
       "+test=single",
       "+test=long",
       "+test=stalls",
+      "+test=masks",
       "+test=core_reset",
       "+test=min_reset",
       "+test=apb"

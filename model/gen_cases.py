@@ -25,6 +25,7 @@ CASES = [
     ("single", 1, 2, 1, None, False),
     ("long", 4, 8, 1, None, False),
     ("back2back", 4, 2, 2, None, False),
+    ("masks", 3, 9, 1, None, True),
 ]
 
 
@@ -90,12 +91,13 @@ def make_case(rng, root, keys, tables, name, count, steps, batches, masks, fill)
         in_words += pm.west_stream(accs, batch_masks, steps, rng if fill else None)
         for q, acc in enumerate(accs):
             for step in range(steps):
+                key = keys[step % GGSW_COUNT]
                 if batch == 0 and q == 0 and step == 0:
                     trace = {}
-                    acc = pm.external_product(acc, batch_masks[q][step], keys[step], tables, trace)
+                    acc = pm.external_product(acc, batch_masks[q][step], key, tables, trace)
                     write_debug(os.path.join(root, "debug", name), trace)
                 else:
-                    acc = pm.external_product(acc, batch_masks[q][step], keys[step], tables)
+                    acc = pm.external_product(acc, batch_masks[q][step], key, tables)
             out_words += pm.acc_words(acc)
 
     directory = os.path.join(root, name)
