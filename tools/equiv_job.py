@@ -27,6 +27,14 @@ def strip_ports(text, top, ports):
     return text
 
 
+def as_map(pairs):
+    return "{" + ", ".join(f"{name}: {value}" for name, value in (pair.split("=") for pair in pairs)) + "}"
+
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True, help="working folder; the inputs go into its in/")
@@ -35,6 +43,8 @@ def main():
     parser.add_argument("--libs", required=True, help="file with one Liberty path a line")
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=[], help="NAME=VALUE of inputs held constant")
+    parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE of the resets while they are held")
+    parser.add_argument("--reset-cycles", type=int, default=0)
     parser.add_argument("--remove-port", nargs="*", default=[], help="outputs taken off the netlist's copy")
     parser.add_argument("--hints", help="stage folder of the synthesis run")
     parser.add_argument("--threads", type=int, default=2)
@@ -64,8 +74,6 @@ def main():
     golden_x = "dont_care" if kinds & {"x", "undriven", "full_case", "parallel_case"} else "free"
 
     libs = [os.path.realpath(line.strip()) for line in open(args.libs) if line.strip()]
-    constants = ", ".join(f"{name}: {value}" for name, value in (pair.split("=") for pair in args.hold))
-    quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
     job = {
         "input_paths": "\n  - ['in/ref.v', 'in/ref.v.boxes']\n  - ['in/net.v', 'in/ref.v.boxes']",
         "verilog_design1_top": args.top,
@@ -75,7 +83,8 @@ def main():
         "golden_x": golden_x,
         "coarse_cells": "true",
         "clock": quoted(args.clock),
-        "constants": "{" + constants + "}",
+        "constants": as_map(args.hold),
+        **({"reset": as_map(args.reset), "reset_cycles": args.reset_cycles} if args.reset else {}),
         # two clocks: the check of pulses on clocks and crossings cannot hold, so it is left out
         "control_rule": "off",
         "hints": quoted(hints),

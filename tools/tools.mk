@@ -32,6 +32,7 @@ define equiv_check
 	  > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 	$(PYTHON) tools/equiv_job.py --folder $(2) --netlist $(1) --top $(DESIGN) --libs $(TECH_DIR)/synthesis_libs.txt \
 	  --clock $(CLOCK_PORTS) --hold $(addsuffix =0,$(SCAN_CONTROLS)) --remove-port $(SCAN_OUTPUTS) --hints $(3) \
+	  --reset $(RESETS_HELD) --reset-cycles $(RESET_CYCLES) \
 	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --memory $(EQUIV_MEMORY_GB)
 	cd $$(realpath $(2)) && /usr/bin/time -o run_time.txt -f 'eqcheck %e s %M kB' eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -a 'Verdict' eqcheck.log; cat run_time.txt; exit $$status
