@@ -5,10 +5,10 @@ BUILD := build
 TOP := pbs_core
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: help model-test cases bench xcheck signoff-function early ci clean
+.PHONY: help model-test cases bench xcheck signoff-function early check-flow equiv ci clean
 
 help:
-	@echo "targets: model-test cases bench synth floorplan place cts route final views early check signoff ci"
+	@echo "targets: model-test cases bench synth floorplan place cts route final views early check-flow equiv check signoff ci"
 
 # reference model and generated cases
 model-test:
@@ -45,8 +45,30 @@ signoff-function:
 early: $(BUILD)/flow/$(TOP)/4_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff/early
 
+# The final layout against the flow's gate: constraints that match nothing, unconstrained
+# endpoints, macros, supplies, routes, router violations and slack, in both modes at both corners.
+GATE_DIR := $(BUILD)/gate
+check-flow: $(STAGE_DIR)/6_final.def
+	@mkdir -p $(GATE_DIR)
+	for mode in func shift; do \
+	  $(STAGE_ENV) GATE_MODE=$$mode GATE_SDC=constraints/$(TOP)_$$mode.sdc GATE_REPORT=$(GATE_DIR)/$$mode.rpt \
+	  $(PNR) scripts/check_flow.tcl > $(GATE_DIR)/$$mode.log 2>&1 || { tail -20 $(GATE_DIR)/$$mode.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_flow.py --stage-dir $(STAGE_DIR) --design $(TOP) \
+	--session $(GATE_DIR)/func.rpt $(GATE_DIR)/shift.rpt --pending signoff/pending --unmatched $(SDC_UNMATCHED)
+
+# the final netlist, with scan chains, clock tree and hold buffers, proved equal to the RTL
+SCAN_CONTROLS := $(shell sed -n 's/^set scan_control_ports {\(.*\)}/\1/p' $(BLOCK_DIR)/setup.tcl)
+SCAN_OUTPUTS := $(shell sed -n 's/^set scan_out_bus //p' $(BLOCK_DIR)/setup.tcl)
+# Both resets are held asserted at the start for the longer minimum length of the two, 8 core
+# cycles. Without them the routed netlist can power up in states that the RTL lacks.
+RESETS_HELD := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join("%s=%d" % (r["port"], r["active"] == "high") for r in [d["reset"]] + d["more_resets"]))')
+RESET_CYCLES := 8
+equiv: $(STAGE_DIR)/6_final.def
+	$(call equiv_check,$(STAGE_DIR)/6_final.v,$(BUILD)/equiv,$(SYNTH_DIR)/stages)
+
 # what continuous integration runs, in order of cost
-ci: model-test xcheck signoff-function final check-floorplan check-tech check-route early
+ci: model-test xcheck signoff-function final check-floorplan check-tech check-route check-flow equiv early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -60,12 +60,19 @@ The test command, which CI runs (`.ci/run` installs what it needs first):
 It runs the model's tests, the four-state reset check,
 `signoff run --only lock,design,bench,coverage,mutants`, the flow at full size from synthesis
 through detailed routing to the final layout, the floorplan, scan, technology and routing checks,
-and `signoff run --early` on the placed layout. Single steps: `make bench`, `make model-test`,
-`make cases`, `make xcheck`, `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make route`, `make eco`, `make final` (GDS), `make views` (GDS, LEF, Liberty for each
-corner, netlist, SPEF, SDC), `make check-floorplan`, `make check-tech`, `make check-route`,
-`make check-correlation`, `make early`. Each layout stage saves a DEF and is redone only when the
-content of its inputs changes.
+the flow's gate and the equivalence check below, and `signoff run --early` on the placed layout.
+`make check-flow` fails on an unconstrained endpoint, a constraint that matches nothing, a macro
+that is not fixed in a legal orientation inside the core, an unconnected supply pin, an unrouted
+net, and on router violations or negative slack in either mode at either corner unless
+`signoff/pending` lists them. `make equiv` proves the final netlist (scan chains, clock tree and
+hold buffers included) equal to the RTL from reset, with the scan controls held low.
+
+Single steps: `make bench`, `make model-test`, `make cases`, `make xcheck`, `make synth`,
+`make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`
+(GDS), `make views` (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC), `make check-floorplan`,
+`make check-tech`, `make check-route`, `make check-correlation`, `make check-flow`, `make equiv`,
+`make early`. Each layout stage saves a DEF and is redone only when the content of its inputs
+changes.
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS signs
 off), Verilator, Python 3 with numpy and pytest, OpenROAD (pictures) and the team's synthesis,
@@ -82,7 +89,7 @@ runs each step. `build/` is the output folder; link it to a cache folder if you 
 | `tests/` | model tests, generated cases, unit benches, the four-state reset check |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the Tcl flow library (`flow/lib`) and the block's own files (`flow/pbs_core`) |
-| `scripts/` | own checks of the floorplan, scan chains, technology set-up and delay correlation, and the picture scaler |
+| `scripts/` | own checks of the floorplan, scan chains, technology set-up and delay correlation, the flow's gate on the final layout, and the picture scaler |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, unit signals, review results |
 | `runs/` | run table and records |
