@@ -68,7 +68,7 @@ equiv: $(STAGE_DIR)/6_final.def
 	$(call equiv_check,$(STAGE_DIR)/6_final.v,$(BUILD)/equiv,$(SYNTH_DIR)/stages)
 
 # what continuous integration runs, in order of cost
-ci: model-test xcheck signoff-function final check-floorplan check-tech check-route check-flow equiv early
+ci: model-test xcheck signoff-function final check-floorplan check-tech check-route early check-flow equiv
 
 clean:
 	rm -rf $(BUILD)/*

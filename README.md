@@ -60,7 +60,7 @@ The test command, which CI runs (`.ci/run` installs what it needs first):
 It runs the model's tests, the four-state reset check,
 `signoff run --only lock,design,bench,coverage,mutants`, the flow at full size from synthesis
 through detailed routing to the final layout, the floorplan, scan, technology and routing checks,
-the flow's gate and the equivalence check below, and `signoff run --early` on the placed layout.
+`signoff run --early` on the placed layout, and last the flow's gate and the equivalence check.
 `make check-flow` fails on an unconstrained endpoint, a constraint that matches nothing, a macro
 that is not fixed in a legal orientation inside the core, an unconnected supply pin, an unrouted
 net, and on router violations or negative slack in either mode at either corner unless
