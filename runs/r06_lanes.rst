@@ -79,8 +79,8 @@ lane 1 ahead of lane 0, so the two lanes' delay lines swap sides of their channe
 rerun at either value.
 
 The checks that ran pass: the unit benches of the transform (both tables), MAC, write-back,
-decomposer (all 2,048 mask values) and sequencer at ``LANES`` = 1 and 2, the bench's nine runs at
-both values (at one lane the workload reads 3,072 cycles per product and a step latency of
-6,700), ``make model-test`` and ``make xcheck``. The four-state reset check was also run at one
+decomposer (all 2,048 mask values) and sequencer at ``LANES`` = 1 and 2, the bench at both
+values (its nine runs at f24beef and its ten runs at e68e709; at one lane the workload reads 3,072
+cycles per product and a step latency of 6,700), ``make model-test`` and ``make xcheck``. The four-state reset check was also run at one
 lane from a copy of its testbench with the parameter set. Placement, routing, sign-off, the
 equivalence check, coverage and mutants were not run at one lane.
