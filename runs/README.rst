@@ -69,6 +69,16 @@ Area is standard-cell area without macros.
      - +11.0 at FF
      - none beyond the real capacity
      - 0
+   * - `mutants after the survivors' tests <r07_mutants.rst>`_
+     - e68e709
+     - RTL mutants, 28 of 30 and 17 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - `one transform lane <r06_lanes.rst>`_
      - a2165b0
      - synthesis, ``LANES`` = 1 and 2
