@@ -84,7 +84,8 @@
       "+test=masks",
       "+test=core_reset",
       "+test=min_reset",
-      "+test=apb"
+      "+test=apb",
+      "+test=busy_table"
     ]
   },
   "spec": "doc/spec.rst",
