@@ -5,10 +5,10 @@ BUILD := build
 TOP := pbs_core
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: help model-test cases bench xcheck signoff-function early check-flow equiv ci clean
+.PHONY: help model-test cases bench xcheck signoff-function early check-flow equiv signoff ci clean
 
 help:
-	@echo "targets: model-test cases bench synth floorplan place cts route final views early check-flow equiv check signoff ci"
+	@echo "targets: model-test cases bench synth floorplan place cts route final views early check-flow equiv scan-shift clock-skew check-rc check-margins signoff ci"
 
 # reference model and generated cases
 model-test:
@@ -66,6 +66,16 @@ RESETS_HELD := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.jso
 RESET_CYCLES := 8
 equiv: $(STAGE_DIR)/6_final.def
 	$(call equiv_check,$(STAGE_DIR)/6_final.v,$(BUILD)/equiv,$(SYNTH_DIR)/stages)
+
+# Whole sign-off: every stage from a clean checkout to GDS with the ECO and the views, the
+# sign-off command, then the project's own checks. Every check runs, and any miss fails the target.
+SIGNOFF_JOBS ?= 2
+OWN_CHECKS := check-sources xcheck check-floorplan check-tech check-route check-correlation check-rc check-margins \
+	check-flow equiv scan-shift clock-skew power-report
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record; status=$$?; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "MISS  $$check"; status=1; }; done; \
+	exit $$status
 
 # what continuous integration runs, in order of cost
 ci: model-test xcheck signoff-function final check-floorplan check-tech check-route early check-flow equiv

@@ -233,3 +233,35 @@ check-margins: $(STAGE_DIR)/6_final.def
 check-tech: $(STAGE_DIR)/4_detail_place.def
 	$(PYTHON) scripts/check_tech.py --tech-dir $(TECH_DIR) --lef-dir $(KIT_LEF_DIR) --clock-ports $(CLOCK_PORTS) \
 	--netlist $(SYNTH_DIR)/$(DESIGN).v --def $<
+
+# scan shift through every chain of the final netlist, and clock insertion and skew at every sink
+OWN_DIR := $(BUILD)/own_checks
+.PHONY: scan-shift clock-skew check-sources power-report
+
+scan-shift: $(OWN_DIR)/scan_shift.pass
+$(OWN_DIR)/scan_shift.pass: $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.def $(TECH_DIR)/kit.tcl scripts/scan_shift.py \
+	$(wildcard tb/models/*.v tb/models/*.sv)
+	@rm -f $@
+	$(PYTHON) scripts/scan_shift.py bench --netlist $(STAGE_DIR)/6_final.v --def $(STAGE_DIR)/6_final.def \
+	--kit $(TECH_DIR)/kit.tcl --models tb/models --top $(DESIGN) --out $(OWN_DIR)/scan_shift
+	$(call four_state_sim,scan_shift_tb,$(OWN_DIR)/scan_shift/files.f) > $(OWN_DIR)/scan_shift/sim.log 2>&1; \
+	$(PYTHON) scripts/scan_shift.py check --out $(OWN_DIR)/scan_shift --log $(OWN_DIR)/scan_shift/sim.log --status $$?
+	touch $@
+
+clock-skew: $(OWN_DIR)/clock_skew.pass
+$(OWN_DIR)/clock_skew.pass: $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.spef $(TECH_DIR)/kit.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	scripts/clock_skew.py scripts/clock_skew.tcl scripts/scan_shift.py
+	@rm -f $@
+	$(PYTHON) scripts/clock_skew.py --netlist $(STAGE_DIR)/6_final.v --spef $(STAGE_DIR)/6_final.spef --tech-dir $(TECH_DIR) \
+	--func-sdc $(SDC_FUNC) --shift-sdc $(SDC_SHIFT) --design $(DESIGN) --out $(OWN_DIR)/clock_skew
+	touch $@
+
+# the committed IR feed points must be those of the final layout's straps under the bumps
+check-sources: $(STAGE_DIR)/6_final.def
+	@mkdir -p $(OWN_DIR)
+	$(PYTHON) scripts/bump_sources.py --def $< --out $(OWN_DIR)/sources.toml
+	diff signoff/$(DESIGN).sources.toml $(OWN_DIR)/sources.toml
+
+# power, power density, IR drop and hold buffers of the last whole sign-off run
+power-report: $(STAGE_DIR)/6_final.def
+	$(PYTHON) scripts/power_report.py --report $(BUILD)/signoff/$(DESIGN)/report.json --def $<
