@@ -99,3 +99,13 @@ Area is standard-cell area without macros.
      - +10.2 at FF
      - none beyond the real capacity
      - 0
+   * - `flow gate and equivalence <r10_flow_gate.rst>`_
+     - 10efb26
+     - final, flow gate, equivalence
+     - 221,195
+     - 29,862
+     - +8.2
+     - 0
+     - +10.2 at FF
+     -
+     - 0
