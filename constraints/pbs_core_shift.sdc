@@ -71,14 +71,20 @@ set_output_delay {*}$apb_ports -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # core_rst_n is asynchronous and enters only its two-flop synchronizer, so its wire to the first
-# stage is bounded by one core period and its hold check is dropped.
+# stage is bounded by one core period and its hold check is dropped. The zero input delay only
+# gives the port an arrival, without which the bound times nothing.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-# hold on the asynchronous core_rst_n means nothing at a synchronizer, as above
+# Hold on the asynchronous core_rst_n means nothing at a synchronizer: a value that changes
+# near the edge is taken one cycle early or late. The bench's min_reset run asserts and
+# releases it in every cycle of a register transfer and checks the outcome.
 set_false_path -hold -from [get_ports core_rst_n]
 # apb_presetn is asynchronous and enters only its two-flop synchronizer on apb_pclk, so its wire
-# is bounded like the APB inputs and its hold check is dropped.
+# is bounded like the APB inputs and its hold check is dropped. Its zero input delay serves as
+# core_rst_n's does.
+set_input_delay 0 -clock apb_pclk [get_ports apb_presetn]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports apb_presetn]
-# hold on the asynchronous apb_presetn means nothing at a synchronizer, as above
+# hold on the asynchronous apb_presetn means nothing at its synchronizer either, as above
 set_false_path -hold -from [get_ports apb_presetn]
 
 # clock-domain crossings
