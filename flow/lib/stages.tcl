@@ -2,12 +2,13 @@
 # the slack after extraction, so each margin is the mean of the stage's slack less the extracted
 # slack of its 200 worst endpoints over the correlation runs, rounded to 5 ps. The clock tree
 # reads 40 ps worse than extraction, partly because the later stages still repair its worst
-# endpoints. Global route is held at 0 rather than its measured -10, because a repair that stopped
-# at -3 ps there left the ECO 14 ps to recover after routing, which it could not. The detailed
-# route is timed on its own extraction and keeps 0, although the ECO still gains on it.
+# endpoints. Global route measured -10 but keeps 5, the most that holds every run's mean within
+# 20 ps, because its worst endpoints lose 10 to 15 ps more in routing than the mean, and with 0
+# or -5 the ECO did not win that back. The detailed route is timed on its own extraction and
+# keeps 0, although the ECO still gains on it.
 set setup_margin(place) -5
 set setup_margin(cts) -40
-set setup_margin(grt) 0
+set setup_margin(grt) 5
 set setup_margin(drt) 0
 
 set hold_margin 10
