@@ -458,6 +458,89 @@ The power grid has M1 and M2 rails under M9 straps (0.8 um wide, 10 um pitch), j
 via stacks; macros join the M9 straps from their M4 supply bars. M3 to M8 carry no straps over
 the rows. The block's supply pins are its M9 straps.
 
+Layout flow
+===========
+
+The block is placed, given its clock trees, routed globally and then in detail, repaired on its
+extracted routes and filled, each stage in a session of its own. Until the routes are extracted,
+wire parasitics are estimated from one unit resistance and capacitance for each routing layer,
+and every stage repairs setup at SS against a margin for what the later stages will see.
+
+Wire parasitics
+---------------
+
+The unit R and C of M2 to M7 in the technology set-up are OpenRCX's averages on the routed
+block. OpenRCX extracts the final routed DEF with the kit's rules and one resistor for every wire
+shape and via. On each layer, the resistance and the capacitance (ground and coupling) of the
+wire segments of signal and clock nets are summed and divided by the drawn length of those
+segments, which is the length that OpenRCX takes for their resistance. The set-up's values must
+lie within 5% of these averages on every layer (``make check-rc``). The flow itself times the
+routed block on the router's own extraction from the same rules, which keeps no shapes of its
+nodes, so OpenRCX runs for this measurement alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - R (ohm/um)
+     - C (fF/um)
+   * - M2
+     - 29.71
+     - 0.1603
+   * - M3
+     - 31.29
+     - 0.1419
+   * - M4
+     - 18.04
+     - 0.1684
+   * - M5
+     - 18.99
+     - 0.1576
+   * - M6
+     - 11.88
+     - 0.1717
+   * - M7
+     - 12.51
+     - 0.1459
+
+Stage margins
+-------------
+
+A stage's setup slack less its margin is its prediction of the slack after extraction. The
+margin of each stage is the mean, over the stage's 200 worst setup endpoints at SS in mode
+``func``, of the stage's slack less the extracted slack of the same endpoints on the final
+layout, taken over the runs with the measured layer RC and rounded to 5 ps. The mean gap between
+the prediction and the extracted slack must stay within 20 ps at every stage
+(``make check-margins``).
+
+The clock tree reads about 40 ps worse than extraction, partly because the later stages still
+repair its worst endpoints, so its repair stops well short of zero slack. The global route keeps
+a margin of 5 ps, although it measured -10 ps on average, because the mean is not what closes
+timing. With margins of 0 and -5 ps its repair ended within 3 ps of zero, the worst endpoint
+after detailed routing read 12 to 14 ps worse, and the ECO stage, which aims 5 ps past zero,
+could not recover that. A margin of 5 ps is the most that keeps the mean gap within 20 ps on
+every correlation run. The detailed route is timed on its own extraction and keeps no margin.
+Its gap is what the ECO stage gains, 12 to 18 ps where the ECO had to repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wires timed as
+     - setup margin (ps)
+   * - detailed placement
+     - placement estimate
+     - -5
+   * - clock tree
+     - placement estimate, propagated clocks
+     - -40
+   * - global route
+     - global routes
+     - 5
+   * - detailed route
+     - extraction of the detailed routes
+     - 0
+
 Size parameter
 ==============
 
