@@ -25,8 +25,8 @@ RESERVED_INDEX = 2
 
 # Unit R (kohm/um) and C (fF/um, ground and coupling) of the signal layers: OpenRCX's averages
 # over the wire segments of the routed block, from the kit's rules. They replace the kit's own
-# values, which were fitted to whole nets of other designs and came out 12 to 56% high on M2 to
-# M5 here.
+# values, which were fitted to whole nets of other designs and came out 13 to 56% high in R on
+# M2 to M4 and 9 to 15% high in C on M2 to M5 here.
 MEASURED_LAYER_RC = {
     "M2": (2.9713e-02, 1.6027e-01),
     "M3": (3.1287e-02, 1.4187e-01),
