@@ -109,3 +109,13 @@ Area is standard-cell area without macros.
      - +10.2 at FF
      -
      - 0
+   * - `layer RC and stage margins <r09_correlation.rst>`_
+     - 97077d2 (runs A to D at cce0578, 1ffd0a1, ded683f, e87a827)
+     - final (routed, filled, extracted), OpenRCX per layer
+     - 217,173
+     - 29,610
+     - +4.6 (-15.2 to +8.2 over the five runs)
+     - 0
+     - +11.1 at FF
+     - 163 gcell edges over the adjusted capacity
+     - 0
