@@ -161,8 +161,8 @@ Runs A and B, whose global route ended at +17.0 and +2.5 ps, closed. The global-
 therefore 5 ps rather than the measured mean of -10 (runs B, C and D), the most that keeps every
 run's mean gap within 20 ps (-10.0, -10.4, -19.7 and -13.8 on runs A to D). The placement margin
 is the mean of runs B to D (-4.1, so -5) and the clock tree's -40 (-39.7, -39.7, -44.5). The
-detailed route keeps 0: it is timed on its own extraction, and its gap is what the ECO then
-gains.
+detailed route keeps 0, because it is timed on its own extraction and its gap is what the ECO
+then gains.
 
 Run E, with the shipped margins, closed: global route ended at +13.2 ps, the detailed routes read
 +3.5 ps, the ECO rerouted 23 nets, and the final layout meets setup at +4.6 ps with 0 router
@@ -181,7 +181,7 @@ Fail demonstrations
 
 Both scripts were run once on a bad input, on run A's reports. A set-up file with M3's R scaled
 by 1.2 (37.54 in place of 31.29 ohm/um) gives ``MISS  M3 ... +20.0%`` and exit 1, with the other
-five layers passing. The shipped margins with the clock tree's set to -10 in place of -40 give
+five layers passing. The margins of run B with the clock tree's set to -10 in place of -40 give
 ``MISS  cts ... mean gap -29.9`` and exit 1. A missing report folder or extraction table gives
 ``MISS  no ...`` and exit 1 from either script.
 
