@@ -198,9 +198,9 @@ Not checked, or missed
   9 ps between runs with small changes. The stage gap mixes the estimate's error with the later
   stages' repair.
 * The global-route delay correlation (``make check-correlation``) is still missed by a few
-  paths: 5, 3, 11 and 10 beyond 5% in runs B to E, against 8 in run A, all on transform
+  paths: 5, 3, 11 and 10 beyond 5% in runs B to E, against 8 in run A, mostly on the transform's
   partial-product registers.
 * The sign-off command was not run on these layouts.
 
-Floorplan to final took about 10 minutes at 4 threads, with a peak of 4.4 GB in detailed
-routing. The OpenRCX measurement takes 6 to 8 minutes on one thread and 5.7 GB.
+Floorplan to final took about 10 minutes at 4 threads, with a peak of 4.4 to 4.8 GB in detailed
+routing and the ECO. The OpenRCX measurement takes 6 to 9 minutes on one thread and 5.7 GB.
