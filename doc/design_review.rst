@@ -4,7 +4,9 @@ Design review results
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan,
 each hunting one class of fault: ordinary operation, limits and mode changes, and budgets. A second
-reading of the plan against the requirements added cases S1 to S5. The table keeps each failing
+reading of the plan against the requirements added cases S1 to S5. When ``LANES`` = 1 was built,
+its design was reviewed in the same way from the requirements, the plan and the specification,
+which added cases L1 to L6. The table keeps each failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs
 are the ``+test=NAME`` entries of the top-level testbench.
 
@@ -125,3 +127,46 @@ are the ``+test=NAME`` entries of the top-level testbench.
      - high
      - The step is ACC + BK (X^a ACC - ACC), output word m reading word m - a.
      - model bootstrap with exact keys, which must decrypt; model rotation test against X^a P
+   * - L1
+     - At one lane synthesis gives 137,712 cells (28% fewer, not the planned 40%). With the 16%
+       that repair and hold buffers added at two lanes, one lane routes at about 150,000 to
+       160,000 cells, which does not make a whole sign-off run smaller in kind.
+     - high
+     - None in the design. ``LANES`` = 2 stays the built value, since only it meets the
+       specification's 1,536 cycles a product, and the whole sign-off runs at two lanes with
+       fewer parallel jobs.
+     - run r06 (cell counts), the whole sign-off run of two lanes
+   * - L2
+     - The decomposer's prefetch at one lane has no slack on 2,032 of 2,048 mask values (a lead
+       of 11 misses a pop), and four of its 16 entries a stream never hold a word. Two lanes have
+       no slack on 1,968 values. One added cycle of bank read latency would break most values.
+     - medium
+     - Not changed: both lane counts pass every mask value in the decomposer's unit bench. A
+       later read-path register must move the decomposer's start by the same cycles.
+     - decomposer unit bench over all 2,048 mask values at 1 and 2
+   * - L3
+     - One-lane paths in synthesis's unloaded timing run reach -92 ps (MAC, one buffer on 51
+       loads) and -45 ps (twist factors) where two lanes show -16 ps, and the decomposer's queue
+       select and the MAC's key-field select each lose about 75 ps of slack.
+     - medium
+     - None yet: one-lane timing is not shown until a placed run exists.
+     - none; no layout of one lane has been made
+   * - L4
+     - The serial first stage of one lane costs 4,096 flops and 256 cycles of latency, where
+       both halves of each word already arrive every cycle.
+     - medium
+     - Not changed. Forming the sum in the first half and the twiddled difference in the second
+       would remove the line; that scheme is not built.
+     - none
+   * - L5
+     - CI builds and runs only ``LANES`` = 2, so a fault at one lane alone is never run there.
+     - low
+     - Not changed; the one-lane unit benches and bench runs are run by hand.
+     - unit benches with ``LANES=1``; bench with ``BUILD_ARGS=-GLANES=1``
+   * - L6
+     - The specification said that one lane takes the second twist factor from the same table
+       read and that the store answers two cycles after a request; the table is read again in
+       every half frame and the store's data comes in the third cycle.
+     - low
+     - Specification corrected.
+     - none needed

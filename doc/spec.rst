@@ -351,8 +351,8 @@ Accumulator banks
 
 Ciphertext q lives in banks 2q and 2q + 1. Word w of polynomial A (w < 256) is in bank
 2q + (w[0] xor w[7]) at address w[7:1]; word w of B at address 128 + w[7:1] of the same bank.
-Each bank takes one access a cycle. Read data is registered at the macro output, so it is
-available two cycles after the request.
+Each bank takes one access a cycle. Read data is registered at the macro output, so a word
+requested in cycle t is available in cycle t + 2.
 
 The decomposer's two streams need every bank access of the 512 cycles of frames 0 and 1. Each
 stream has an eight-entry prefetch queue that counts reads in flight, both start 16 cycles before
@@ -591,9 +591,10 @@ elements.
 
 A forward frame carries every digit word twice. The transform takes digit positions 0 and 2
 (sample m) in cycle m and positions 1 and 3 (sample m + 256) in cycle 256 + m, with the twist
-factor f(m) or f(m + 256) from the same table read. An inverse frame carries frequency k in
-cycle k. The untwist takes g(n0) and g(n0 + 256) in the first half of the output frame and
-g(n0 + 1) and g(n0 + 257) in the second, from the same table reads as at two lanes.
+factor f(m) or f(m + 256). The twist table is read again in each half frame, at the address that
+two lanes use once. An inverse frame carries frequency k in cycle k. The untwist takes g(n0) and
+g(n0 + 256) in the first half of the output frame and g(n0 + 1) and g(n0 + 257) in the second,
+and its table reads are also made in both halves.
 
 The line of 256 samples is made of the lane 1 macros of two lanes, so that the 256-point stages
 keep their own macros and registers:

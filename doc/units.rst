@@ -144,7 +144,7 @@ Bank pair q (banks 2q and 2q + 1) is given to one owner at a time by ``owner_q[2
 sequencer: 0 none, 1 decomposer, 2 write-back, 3 west port, 4 east port. Each client has a port
 for two banks (``b`` = 0 for bank 2q, 1 for bank 2q + 1) with ``en[b]``, ``we[b]`` (not for the
 readers), ``addr[b][7:0]``, ``wdata[b][127:0]`` (not for the readers), and gets ``rdata[b]``
-two cycles after a read. A request from a client that doesn't own the pair is a design error and
+in the second cycle after a read (request in cycle t, data in cycle t + 2). A request from a client that doesn't own the pair is a design error and
 is caught by an assertion.
 
 Decomposer ``pbs_decomposer``
