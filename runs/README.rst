@@ -119,3 +119,13 @@ Area is standard-cell area without macros.
      - +11.1 at FF
      - 163 gcell edges over the adjusted capacity
      - 0
+   * - `scan shift and clock skew <r08_own_checks.rst>`_
+     - layout of bd80578 (netlist from an uncommitted RTL)
+     - own checks on the final layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -
