@@ -17,23 +17,31 @@ four_state_sim = poppy sim --threads 2 --top $(1) -f $(2)
 SDC_UNMATCHED = STA-0349 STA-0351 STA-0354 STA-0355 STA-0361 STA-0363 STA-0366 STA-0471 STA-0472 STA-0473 \
 	STA-3397 STA-3486 STA-9730 STA-9731
 
-# Equivalence of a netlist with the RTL: $(1) netlist, $(2) folder, $(3) synthesis stages for hints.
-# eqcheck refuses a path through a link and inputs in its own folder, so it runs in the folder's
-# real path with the reference and the netlist's copy in in/. Scan outputs come off both, the scan
-# controls are held low, and only exit 0 passes.
-EQUIV_WALL_S ?= 3600
-EQUIV_THREADS ?= 2
-EQUIV_MEMORY_GB ?= 9
+# Equivalence of the final netlist with the RTL, in two proofs that share the synthesized netlist:
+# the RTL against it, guided by the synthesis stages, then it against the final netlist, gate to
+# gate. $(1) synthesized netlist, $(2) final netlist, $(3) folder, $(4) synthesis stages.
+# eqcheck refuses a path through a link and inputs in its own folder, so each proof runs in the real
+# path of its folder with its inputs in in/. Scan outputs come off every design, the scan controls
+# are held low, both proofs always run and each must exit 0.
+EQUIV_WALL_S ?= 1200
+EQUIV_THREADS ?= 4
+EQUIV_MEMORY_GB ?= 10
 define equiv_check
-	rm -rf $(2)
-	mkdir -p $(2)/in
+	rm -rf $(3)
+	mkdir -p $(3)/rtl/in
 	gatesyn ref --top $(DESIGN) -G LANES=$(LANES) $(addprefix --lib ,$(shell cat $(TECH_DIR)/synthesis_libs.txt)) \
-	  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES) \
-	  > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
-	$(PYTHON) tools/equiv_job.py --folder $(2) --netlist $(1) --top $(DESIGN) --libs $(TECH_DIR)/synthesis_libs.txt \
-	  --clock $(CLOCK_PORTS) --hold $(addsuffix =0,$(SCAN_CONTROLS)) --remove-port $(SCAN_OUTPUTS) --hints $(3) \
-	  --reset $(RESETS_HELD) --reset-cycles $(RESET_CYCLES) \
+	  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(3)/rtl/in/findings.txt -o $(3)/rtl/in/ref.v $(RTL_FILES) \
+	  > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
+	$(PYTHON) tools/equiv_job.py --folder $(3) --synthesized $(1) --final $(2) --top $(DESIGN) \
+	  --libs $(TECH_DIR)/synthesis_libs.txt --clock $(CLOCK_PORTS) --hold $(addsuffix =0,$(SCAN_CONTROLS)) \
+	  --remove-port $(SCAN_OUTPUTS) --hints $(4) --reset $(RESETS_HELD) --reset-cycles $(RESET_CYCLES) \
 	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --memory $(EQUIV_MEMORY_GB)
-	cd $$(realpath $(2)) && /usr/bin/time -o run_time.txt -f 'eqcheck %e s %M kB' eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; grep -a 'Verdict' eqcheck.log; cat run_time.txt; exit $$status
+	status=0; \
+	for step in rtl layout; do \
+	  (cd $$(realpath $(3)/$$step) && /usr/bin/time -o run_time.txt -f "eqcheck $$step %e s %M kB" \
+	    eqcheck --config job.yaml > eqcheck.log 2>&1) || status=1; \
+	  echo "$$step: $$(grep -a 'Verdict' $(3)/$$step/eqcheck.log || echo 'no verdict')"; \
+	  cat $(3)/$$step/run_time.txt; \
+	done; \
+	exit $$status
 endef
