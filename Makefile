@@ -57,7 +57,8 @@ check-flow: $(STAGE_DIR)/6_final.def
 	$(PYTHON) scripts/check_flow.py --stage-dir $(STAGE_DIR) --design $(TOP) \
 	--session $(GATE_DIR)/func.rpt $(GATE_DIR)/shift.rpt --pending signoff/pending --unmatched $(SDC_UNMATCHED)
 
-# the final netlist, with scan chains, clock tree and hold buffers, proved equal to the RTL
+# the final netlist, with scan chains, clock tree and hold buffers, proved equal to the RTL through
+# the synthesized netlist
 SCAN_CONTROLS := $(shell sed -n 's/^set scan_control_ports {\(.*\)}/\1/p' $(BLOCK_DIR)/setup.tcl)
 SCAN_OUTPUTS := $(shell sed -n 's/^set scan_out_bus //p' $(BLOCK_DIR)/setup.tcl)
 # Both resets are held asserted at the start for the longer minimum length of the two, 8 core
@@ -65,7 +66,7 @@ SCAN_OUTPUTS := $(shell sed -n 's/^set scan_out_bus //p' $(BLOCK_DIR)/setup.tcl)
 RESETS_HELD := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join("%s=%d" % (r["port"], r["active"] == "high") for r in [d["reset"]] + d["more_resets"]))')
 RESET_CYCLES := 8
 equiv: $(STAGE_DIR)/6_final.def
-	$(call equiv_check,$(STAGE_DIR)/6_final.v,$(BUILD)/equiv,$(SYNTH_DIR)/stages)
+	$(call equiv_check,$(SYNTH_DIR)/$(TOP).v,$(STAGE_DIR)/6_final.v,$(BUILD)/equiv,$(SYNTH_DIR)/stages)
 
 # Whole sign-off: every stage from a clean checkout to GDS with the ECO and the views, the
 # sign-off command, then the project's own checks. Every check runs, and any miss fails the target.
