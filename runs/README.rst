@@ -129,3 +129,13 @@ Area is standard-cell area without macros.
      -
      -
      -
+   * - `equivalence in two proofs <r12_equiv.rst>`_
+     - 53ce6bb on the build at 97077d2
+     - final, equivalence
+     - 217,173
+     - 29,610
+     - +4.6
+     - 0
+     - +11.1 at FF
+     -
+     - 0
