@@ -22,7 +22,10 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_b
 foreach corner {slow fast} {
   report_checks -path_delay min -scenes $corner -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 1 > $reports/final_hold_$corner.rpt
 }
+# slew and load also on the nets that the case analysis holds constant, as sign-off reads them
+unset_case_analysis [get_ports $scan_control_ports]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_drv.rpt
+set_case_analysis 0 [get_ports $scan_control_ports]
 report_clock_skew > $reports/final_clock_skew.rpt
 report_clock_latency >> $reports/final_clock_skew.rpt
 
