@@ -88,5 +88,11 @@ Power
 The static IR-drop analysis of the block feeds each rail at the die's bump positions, not along
 every strap. The bumps form a 50 um grid over the die, VDD and VSS alternating along each row and
 from row to row, with the first bump 25 um from the block's south-west corner; each bump is a
-16 um pad whose footprint lands on the M9 straps of its net beneath it. The block's total power
-and its density in W/mm2 come from the first whole sign-off run and are added here then.
+16 um pad whose footprint lands on the M9 straps of its net beneath it.
+
+On the testbench's sustained workload at the typical corner, the first whole sign-off run puts
+the block's power at 223 mW, of which 64 mW is the macros' by their Liberty views and 6 mW is
+leakage. Over the die of 0.0945 mm2 that is 2.4 W/mm2. The macros' figures are estimates,
+because their views are typical only. The static drop at the bumps is 43% on VDD and 57% on VSS,
+far over the 3% limit, because no layer crosses the M9 straps between the bump columns. The grid
+must change before the block is integrated, and a top level must not plan on its present drop.

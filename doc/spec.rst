@@ -458,6 +458,15 @@ The power grid has M1 and M2 rails under M9 straps (0.8 um wide, 10 um pitch), j
 via stacks; macros join the M9 straps from their M4 supply bars. M3 to M8 carry no straps over
 the rows. The block's supply pins are its M9 straps.
 
+This grid does not meet the static drop limit when fed at the bumps. A 16 um pad reaches only
+the straps within 8 um of its bump column, so three straps of each net in five are fed only
+through the rails, and the first whole sign-off run read 43% of drop on VDD and 57% on VSS.
+Straps on M8 across M9 cannot be added to it, because every stack from a rail to M9 must pass M8,
+and the generator leaves the rails under the other net's M8 straps unconnected. A grid that
+meets the limit must join the rails to a lower vertical strap layer (M7, kept off the top
+level's tracks) that M8 straps then cross, with M9 above. On the bench's workload at the typical
+corner the block takes 223 mW, 2.4 W/mm2 of die, with the macros at their Liberty figures.
+
 Layout flow
 ===========
 

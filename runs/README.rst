@@ -139,3 +139,23 @@ Area is standard-cell area without macros.
      - +11.1 at FF
      -
      - 0
+   * - `whole sign-off run <r13_whole_signoff.rst>`_
+     - 97077d2 (configuration b7157cf)
+     - final; whole sign-off run stopped before its end
+     - 217,173
+     - 29,610
+     - +4.0 (sign-off)
+     - 0
+     - +10.6 at FF (sign-off)
+     - 163 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router violations; DRC not finished
+   * - `static IR drop at the bumps <r14_ir_drop.rst>`_
+     - 97077d2; grid trial at 9021ce7
+     - sign-off IR; floorplan of a changed grid
+     -
+     -
+     -
+     -
+     -
+     -
+     -
