@@ -88,13 +88,14 @@ are the ``+test=NAME`` entries of the top-level testbench.
      - high
      - Each macro clock gated by its own access enable in the wrappers; IR fed at the bump
        positions of the integration notes; total power and W/mm2 in the specification.
-     - signoff power and ir with those sources (first full pass)
+     - signoff power and ir with those sources: run r13 gives 223 mW, 2.4 W/mm2, and a drop of
+       43% and 57% at the bumps, which is open (run r14)
    * - R11
      - About 4,100 timed macro inputs and the scan flops need 18,000 to 26,000 hold buffers.
      - medium
      - Counted in the budgets; write masks tied; macro clock pins hung on the register tree.
-     - hold-buffer count and fast-corner hold slack after the first tree and route (first full
-       pass)
+     - hold-buffer count and fast-corner hold slack: run r13 holds 9,433 hold buffers and
+       +10.6 ps of hold at FF in sign-off
    * - S1
      - A late ciphertext or mask word leaves its slot empty while the rotation still uses up its
        GGSW, so the ciphertext later pairs a mask value with the wrong key.

@@ -116,5 +116,5 @@ each step. `build/` is the output folder; link it to a cache folder if you like.
 | `scripts/` | own checks (floorplan and scan, technology set-up, delay, R and C and margin correlation, the flow's gate, scan shift, clock skew, power report), the IR feed-point generator and the picture scaler |
 | `signoff/` | sign-off configuration, locked limits, generated IR feed points, pending items |
 | `doc/` | specification, interface, unit signals, integration notes, review results |
-| `runs/` | run table and records; `runs/signoff.csv` holds the figures of each recorded sign-off run |
+| `runs/` | run table and records; `make signoff` adds each whole run's figures to `runs/signoff.csv` |
 | `tools/` | tool commands, synthesis script, equivalence jobs, log excerpts |
