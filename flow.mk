@@ -236,7 +236,7 @@ check-tech: $(STAGE_DIR)/4_detail_place.def
 
 # scan shift through every chain of the final netlist, and clock insertion and skew at every sink
 OWN_DIR := $(BUILD)/own_checks
-.PHONY: scan-shift clock-skew check-sources power-report
+.PHONY: scan-shift clock-skew check-sources power-report ir-estimate
 
 scan-shift: $(OWN_DIR)/scan_shift.pass
 $(OWN_DIR)/scan_shift.pass: $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.def $(TECH_DIR)/kit.tcl scripts/scan_shift.py \
@@ -261,6 +261,17 @@ check-sources: $(STAGE_DIR)/6_final.def
 	@mkdir -p $(OWN_DIR)
 	$(PYTHON) scripts/bump_sources.py --def $< --out $(OWN_DIR)/sources.toml
 	diff signoff/$(DESIGN).sources.toml $(OWN_DIR)/sources.toml
+
+# the flow's own estimate of static IR drop at the bumps (flow/lib/ir_estimate.tcl says what it
+# assumes); a report for choosing a grid, not a sign-off figure
+ir-estimate: $(STAGE_DIR)/6_final.def
+	@mkdir -p $(OWN_DIR)/ir
+	$(PYTHON) scripts/bump_sources.py --def $< --out $(OWN_DIR)/ir/sources.toml --vsrc-dir $(OWN_DIR)/ir
+	for net in VDD VSS; do \
+	  $(STAGE_ENV) DEF=$< NET=$$net VSRC=$(OWN_DIR)/ir/$$net.vsrc REPORT=$(OWN_DIR)/ir/$$net.rpt \
+	    $(PNR) flow/lib/ir_estimate.tcl > $(OWN_DIR)/ir/$$net.log 2>&1 || { tail -5 $(OWN_DIR)/ir/$$net.log; exit 1; }; \
+	  cat $(OWN_DIR)/ir/$$net.rpt; \
+	done
 
 # power, power density, IR drop and hold buffers of the last whole sign-off run
 power-report: $(STAGE_DIR)/6_final.def

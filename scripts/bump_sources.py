@@ -16,6 +16,7 @@ BUMP_OFFSET_UM = 25.0
 PAD_UM = 16.0
 POINT_OFFSETS_UM = (-6.0, 0.0, 6.0)
 LAYER = "M9"
+POINT_UM = 0.8  # side of the square that each feed point covers in the .vsrc files
 
 
 def read_def(path):
@@ -95,6 +96,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--vsrc-dir", help="also write NET.vsrc (x, y, size, volts) for the flow's drop estimate")
+    parser.add_argument("--volts", type=float, default=0.7, help="VDD's voltage in the .vsrc files")
     args = parser.parse_args()
 
     units, die, straps = read_def(args.def_path)
@@ -111,6 +114,10 @@ def main():
         lines.append(f"sources.{net} = [{entries}]")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    if args.vsrc_dir:
+        for net, volts in (("VDD", args.volts), ("VSS", 0.0)):
+            with open(f"{args.vsrc_dir}/{net}.vsrc", "w") as handle:
+                handle.writelines(f"{x}, {y}, {POINT_UM}, {volts}\n" for x, y in sorted(set(points[net])))
     for net in ("VDD", "VSS"):
         print(f"pass  {net}: {len(set(points[net]))} feed points")
 

@@ -13,6 +13,7 @@ from layout_read import read_def, read_lef, read_netlist  # noqa: E402
 
 TOP_SIGNAL_LAYER = 7
 RESERVED_EVERY = 3
+M7_WIDTH_UM = 0.032  # the kit's minimum M7 width and spacing
 MACRO_CLOCK_PINS = {"clk", "rclk", "wclk"}
 
 
@@ -58,9 +59,11 @@ def check_layers(report, tech, tracks_tcl, kit_tcl, design, def_path):
     report.check("M7 in the layout", not reserved_taken and abs(len(positions) - 2 * full / 3) <= 2,
                  f"{len(positions)} of {full} M7 tracks, {len(reserved_taken)} on the top level's share")
 
-    signal, covered = reserved_track_use(def_path, reserved, design.units)
+    signal, covered, straps = reserved_track_use(def_path, reserved, design.units)
     report.check("M7 top-level tracks", signal == 0,
                  f"{signal} signal wires and vias on the top level's M7 tracks")
+    report.check("M7 supply straps", straps[1] == 0,
+                 f"{straps[0]} supply straps on M7, {straps[1]} within a wire and a spacing of the top level's tracks")
     if covered:
         print(f"note  M7 top-level tracks: the supply via stacks reach {covered} of the {full // RESERVED_EVERY}"
               f" tracks of the top level")
@@ -88,15 +91,28 @@ def reserved_track_use(def_path, reserved, units):
         points += re.findall(rf"(?:ROUTED|NEW) {below} \( (\d+) \d+ \) VIA{below[1:]}{layer[1:]}", nets)
         signal = sum(1 for x in points if (int(x) - offset) % step == 0)
     covered = set()
+    straps = [0, 0]
     if "\nSPECIALNETS" in text:
         special = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS")]
+        # vertical straps: a top-level wire of minimum width on a reserved track needs the
+        # minimum spacing from the strap's edge
+        wire = round(M7_WIDTH_UM * units)
+        for width, x1, x2 in re.findall(
+                rf"{layer} (\d+) \+ SHAPE STRIPE \( (\d+) -?\d+ \) \( (\S+) -?\d+ \)", special):
+            if x2 not in ("*", x1):
+                continue
+            straps[0] += 1
+            reach = int(width) // 2 + wire // 2 + wire
+            nearest = offset + step * round((int(x1) - offset) / step)
+            if abs(int(x1) - nearest) < reach:
+                straps[1] += 1
         shapes = re.findall(rf"{below} \S+ \+ SHAPE \S+ \( (\d+) \d+ \) via{below[1:]}_{layer[1:]}_(\d+)_", special)
         for x, width in shapes:
             low = int(x) - int(width) // 2
             high = int(x) + int(width) // 2
             first = -(-(low - offset) // step)
             covered.update(offset + step * k for k in range(first, (high - offset) // step + 1))
-    return signal, len(covered)
+    return signal, len(covered), straps
 
 
 def check_dont_use(report, label, cells, barred):

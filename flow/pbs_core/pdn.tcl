@@ -1,24 +1,49 @@
 source flow/lib/supplies.tcl
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# Rails on M1 and M2 under M9 straps, and nothing on M3 to M7 but the via stacks from M9 to
-# the rails, kept to minimum width and two cuts a row so that they block few signal tracks.
-# The block's supply pins are its M9 straps.
+# A mesh from the rails to the bumps, one layer a job:
+#   M1, M2  rails under every row;
+#   M7      vertical straps, VDD and VSS alternating every 1.344 um, that take the rails'
+#           current up at short distance, on the block's own M7 tracks only;
+#   M8      horizontal straps that spread it across the bump columns;
+#   M9      vertical straps, the block's supply pins, which take the bumps.
+# Each net's M8 and M9 straps cover a third of their layer, so that the current of a bump
+# spreads over a sheet of about 1.2 ohm a square rather than along single straps and rails.
 define_pdn_grid -name core_grid -voltage_domains Core -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 
-# M9 runs across the rails. Its pitch is below the 14 um of rows left between facing macros,
-# so that every such channel crosses a strap of each net.
-add_pdn_stripe -grid core_grid -layer M9 -width 0.8 -pitch 10.0 -offset 2.5 -starts_with POWER
+# M7 tracks come in threes of 0.064 um, and the third of each (x = 0.144 + 0.192 k from the die's
+# origin) is the top level's. The kit allows M7 widths of 0.032, 0.160 um and more, and only the
+# narrowest fits beside the top's tracks: each strap is one wire on the block's first track of a
+# three (x = 0.016 + 0.192 k). Offsets count from the core's lower-left corner, $core_margin
+# from the die's, to the strap's centre. The pitch is an even number of track groups, so that
+# both nets' straps land on that first track; 14 groups (2.688 um a net) keep the drop through
+# the rails, the single-cut stacks and these narrow straps to about a third of the whole.
+set m7_step 0.192
+set m7_centre0 0.016
+set m7_width 0.032
+set m7_pitch [expr {14 * $m7_step}]
+set m7_first [expr {$m7_centre0 + $m7_step * ceil((2.0 + $core_margin - $m7_centre0) / $m7_step)}]
+add_pdn_stripe -grid core_grid -layer M7 -width $m7_width -pitch $m7_pitch \
+  -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -offset [expr {$m7_first - $core_margin}] -starts_with POWER
 
+# M8 and M9: 2 um straps, the widest that the deck allows, 1 um apart, each net every 6 um.
+add_pdn_stripe -grid core_grid -layer M8 -width 2.0 -pitch 6.0 -spacing 1.0 -offset 1.0 -starts_with POWER
+add_pdn_stripe -grid core_grid -layer M9 -width 2.0 -pitch 6.0 -spacing 1.0 -offset 1.0 -starts_with POWER
+
+# Cut pitches keep the via arrays to the deck's spacing (V6 and V7 45 nm, V8 57 nm); the row and
+# column limits keep each crossing to a few cuts, far below the straps' own resistance.
 add_pdn_connect -grid core_grid -layers {M1 M2}
-add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -min_width_layers {M3 M4 M5 M6 M7 M8}
+add_pdn_connect -grid core_grid -layers {M2 M7} -cut_pitch 0.08 -max_columns 1 -min_width_layers {M3 M4 M5 M6}
+add_pdn_connect -grid core_grid -layers {M7 M8} -cut_pitch 0.08 -max_rows 8
+add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114 -max_rows 6 -max_columns 6
 
 # Macro supply pins are M4 bars across each macro, one above the other. Every macro stands
-# upright, so the M9 straps cross its bars and join them directly. The macro grid's halo is
+# upright, so the M7 straps cross its bars and join them directly. The macro grid's halo is
 # half the rows' keep-out, so that the last rail beside a macro still gets its stacks.
 set grid_halo [expr {$macro_halo / 2}]
 define_pdn_grid -name macros -voltage_domains Core -macro -default \
   -orient {R0 R180 MX MY} -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch 0.08
