@@ -41,56 +41,69 @@ while {[gets $estimated line] >= 0} {
 close $estimated
 close $paths
 
-# master, place and pin count of what stands, to find what the edits touch
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
-}
-
-global_route -start_incremental
-source $block_dir/eco.tcl
-detailed_placement
-
-# Every net of a new, resized or moved cell, and every net that gained or lost a pin, loses
-# its wires and is routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
-    continue
+# One round: the block's repairs, then every net of a new, resized or moved cell, and every net
+# that gained or lost a pin, loses its wires and is routed again, and the wires are extracted.
+proc eco_round {round} {
+  global block block_dir bottom top reports stage_dir kit_dir hold_margin scan_control_ports
+  # master, place and pin count of what stands, to find what the edits touch
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [llength [$net getITerms]]
+  }
+
+  global_route -start_incremental
+  source $block_dir/eco.tcl
+  detailed_placement
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
-    dict set touched $name $net
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+      dict set touched $name $net
+    }
   }
-}
-set rewired 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
+  set rewired 0
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
   }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $rewired nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-check_placement
-write_def $stage_dir/5_eco.def
+  puts "eco round $round: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $rewired nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  check_placement
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $stage_dir/5_eco.spef
-read_spef $stage_dir/5_eco.spef
-write_summary $reports/eco_summary.rpt drt [concat $routed [list nets_routed_again $rewired]]
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $stage_dir/5_eco.spef
+  read_spef $stage_dir/5_eco.spef
+  return $rewired
+}
+
+# Hold buffers and the routes of the first round can take back the setup that its repair won,
+# so a second round follows where either check still fails on the extracted wires.
+set rewired [eco_round 1]
+set rounds 1
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
+  incr rewired [eco_round 2]
+  set rounds 2
+}
+write_def $stage_dir/5_eco.def
+write_summary $reports/eco_summary.rpt drt [concat $routed [list nets_routed_again $rewired eco_rounds $rounds]]
