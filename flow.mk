@@ -12,9 +12,9 @@ OPENROAD ?= openroad
 include tools/tools.mk
 
 BLOCK_DIR := flow/$(DESIGN)
-TECH_DIR := build/flow/tech
-STAGE_DIR := build/flow/$(DESIGN)
-SYNTH_DIR := build/synth/$(DESIGN)
+TECH_DIR := $(BUILD)/flow/tech
+STAGE_DIR := $(BUILD)/flow/$(DESIGN)
+SYNTH_DIR := $(BUILD)/synth/$(DESIGN)
 SDC_FUNC := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 
