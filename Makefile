@@ -5,10 +5,10 @@ BUILD := build
 TOP := pbs_core
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: help model-test cases bench xcheck signoff-function early check-flow equiv signoff ci clean
+.PHONY: help model-test cases bench xcheck formal signoff-function early check-flow equiv signoff ci clean
 
 help:
-	@echo "targets: model-test cases bench synth floorplan place cts route final views early check-flow equiv scan-shift clock-skew check-rc check-margins signoff ci"
+	@echo "targets: model-test cases bench formal synth floorplan place cts route final views early check-flow equiv scan-shift clock-skew check-rc check-margins signoff ci"
 
 # reference model and generated cases
 model-test:
@@ -24,6 +24,15 @@ bench:
 -include flow.mk
 
 # four-state simulation: no control output unknown after reset
+# own proofs (tests/formal/README.rst); only a successful proof passes
+FORMAL_DIR := $(BUILD)/formal
+formal:
+	@mkdir -p $(FORMAL_DIR)/decomposer_ce
+	sed '/^  \/\/ checks$$/,/^endmodule/{/^endmodule/!d}' rtl/pbs_decomposer.sv > $(FORMAL_DIR)/decomposer_ce/pbs_decomposer.sv
+	cp tests/formal/decomposer_ce.sby tests/formal/decomposer_ce_props.sv tests/formal/decomposer_ce_stubs.sv $(FORMAL_DIR)/decomposer_ce/
+	cd $(FORMAL_DIR)/decomposer_ce && sby -f decomposer_ce.sby > sby.log 2>&1 || { tail -5 sby.log; exit 1; }
+	grep "DONE (PASS" $(FORMAL_DIR)/decomposer_ce/sby.log
+
 xcheck: $(BUILD)/xcheck/xcheck.log
 
 $(BUILD)/xcheck/files.f: design.json
@@ -71,7 +80,7 @@ equiv: $(STAGE_DIR)/6_final.def
 # Whole sign-off: every stage from a clean checkout to GDS with the ECO and the views, the
 # sign-off command, then the project's own checks. Every check runs, and any miss fails the target.
 SIGNOFF_JOBS ?= 2
-OWN_CHECKS := check-sources xcheck check-floorplan check-tech check-route check-correlation check-rc check-margins \
+OWN_CHECKS := check-sources xcheck formal check-floorplan check-tech check-route check-correlation check-rc check-margins \
 	check-flow equiv scan-shift clock-skew power-report
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record; status=$$?; \
@@ -79,7 +88,7 @@ signoff: final views
 	exit $$status
 
 # what continuous integration runs, in order of cost
-ci: model-test xcheck signoff-function final check-floorplan check-tech check-route early check-flow equiv
+ci: model-test xcheck formal signoff-function final check-floorplan check-tech check-route early check-flow equiv
 
 clean:
 	rm -rf $(BUILD)/*
