@@ -46,4 +46,6 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114 -max_rows 6 -ma
 set grid_halo [expr {$macro_halo / 2}]
 define_pdn_grid -name macros -voltage_domains Core -macro -default \
   -orient {R0 R180 MX MY} -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+add_pdn_stripe -grid macros -layer M7 -width 0.032 -pitch 0.384 -offset 0.1 -snap_to_grid -starts_with POWER
 add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch 0.08
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.08 -max_rows 8
