@@ -41,8 +41,12 @@ add_pdn_connect -grid core_grid -layers {M7 M8} -cut_pitch 0.08 -max_rows 8
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114 -max_rows 6 -max_columns 6
 
 # Macro supply pins are M4 bars across each macro, one above the other. Every macro stands
-# upright, so the M7 straps cross its bars and join them directly. The macro grid's halo is
-# half the rows' keep-out, so that the last rail beside a macro still gets its stacks.
+# upright, so M7 straps cross its bars and join them directly. A macro draws up to 8.9 mW (a
+# 64x64 register file: 6.9 mW by its Liberty view and the 2 mW that the specification adds)
+# through single-cut stacks, so over each macro the straps stand on every track group, VDD and
+# VSS alternating, snapped to the block's own tracks. Without them the drop at the delay lines'
+# register files was 4.1% in sign-off. The macro grid's halo is half the rows' keep-out, so that
+# the last rail beside a macro still gets its stacks.
 set grid_halo [expr {$macro_halo / 2}]
 define_pdn_grid -name macros -voltage_domains Core -macro -default \
   -orient {R0 R180 MX MY} -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
