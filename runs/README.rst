@@ -159,3 +159,35 @@ Area is standard-cell area without macros.
      -
      -
      -
+   * - `supply mesh <r15_supply_mesh.rst>`_
+     - aed51a6 to 5bcbae1
+     - final (routed, filled, extracted), own checks
+     - 220,228
+     - 29,922
+     - +4.8
+     - 0
+     - +10.7 at FF
+     - 291 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router violations
+   * - `whole sign-off run on the supply mesh <r16_whole_signoff.rst>`_
+     - 5bcbae1
+     - final; whole sign-off run ended: FAIL on two stale pending rows, open on IR drop (4.13% and
+       3.54%)
+     - 220,228
+     - 29,922 (sign-off)
+     - +10.0 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 291 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router violations; DRC deck passes (stock classes only)
+   * - `M7 straps over the macros <r17_macro_straps.rst>`_
+     - f37633d (layout rebuilt identically by b9fa53f in a CI rehearsal)
+     - final; sign-off grid, power and IR (pass), slack, electrical, parasitics, corners, LVS and
+       DRC (fails V7.M7.EN.1, 3 markers)
+     - 219,465
+     - 29,853
+     - +2.4 (sign-off +11.6)
+     - 0
+     - +10.2 at FF (sign-off +9.7)
+     - 536 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router violations; DRC deck: 3 markers of V7.M7.EN.1
