@@ -15,8 +15,9 @@ Placement and routing at the top
   0.192 um. M8 and M9 carry power only.
 * Pins: the west stream (``in_``) on the west edge, the east stream (``out_``) on the east edge,
   the key stream (``key_``) on the north edge, APB, clocks, resets and scan on the south edge.
-* The block's supply pins are its M9 straps (0.8 um wide, 10 um pitch). The top's bumps land on
-  them directly.
+* The block's supply pins are its M9 straps (2 um wide, 1 um apart, each net every 6 um). The
+  top's bumps land on them directly. M8 carries the block's horizontal straps across the whole
+  core; the block's M7 straps keep off the top's M7 tracks.
 
 Clocks and resets
 =================
@@ -90,9 +91,11 @@ every strap. The bumps form a 50 um grid over the die, VDD and VSS alternating a
 from row to row, with the first bump 25 um from the block's south-west corner; each bump is a
 16 um pad whose footprint lands on the M9 straps of its net beneath it.
 
-On the testbench's sustained workload at the typical corner, the first whole sign-off run puts
-the block's power at 223 mW, of which 64 mW is the macros' by their Liberty views and 6 mW is
-leakage. Over the die of 0.0945 mm2 that is 2.4 W/mm2. The macros' figures are estimates,
-because their views are typical only. The static drop at the bumps is 43% on VDD and 57% on VSS,
-far over the 3% limit, because no layer crosses the M9 straps between the bump columns. The grid
-must change before the block is integrated, and a top level must not plan on its present drop.
+On the testbench's sustained workload at the typical corner, the block takes 227 mW by its
+instances' Liberty views (64 mW of it in the macros), 2.4 W/mm2 over the die of 0.0945 mm2; with
+the power that the specification adds to each macro the drop analysis counts 339 mW
+(3.6 W/mm2). The macros' figures are estimates, because their views are typical only. With the
+grid described in the specification, sign-off reads 2.34% of drop on VDD and 2.91% on VSS at the
+bumps (run r17), against 3%. VSS is worst in the block's south-east corner, about 80 um from the
+nearest VSS bumps, since the bumps nearest the four corners are all VDD; a top level that moves
+bumps should not take VSS further from that corner.

@@ -454,18 +454,42 @@ obstruction, which the router leaves as a short. Facing pairs share an 18 um cha
 their pins, kept free of standard cells in global placement, for the hold buffers of the macro
 inputs.
 
-The power grid has M1 and M2 rails under M9 straps (0.8 um wide, 10 um pitch), joined by thin
-via stacks; macros join the M9 straps from their M4 supply bars. M3 to M8 carry no straps over
-the rows. The block's supply pins are its M9 straps.
+The power grid is a mesh from the rails to the bumps:
 
-This grid does not meet the static drop limit when fed at the bumps. A 16 um pad reaches only
-the straps within 8 um of its bump column, so three straps of each net in five are fed only
-through the rails, and the first whole sign-off run read 43% of drop on VDD and 57% on VSS.
-Straps on M8 across M9 cannot be added to it, because every stack from a rail to M9 must pass M8,
-and the generator leaves the rails under the other net's M8 straps unconnected. A grid that
-meets the limit must join the rails to a lower vertical strap layer (M7, kept off the top
-level's tracks) that M8 straps then cross, with M9 above. On the bench's workload at the typical
-corner the block takes 223 mW, 2.4 W/mm2 of die, with the macros at their Liberty figures.
+* M1 and M2 rails under every row;
+* vertical M7 straps of the minimum width, 0.032 um, VDD and VSS alternating every 1.344 um,
+  each on the first of the block's two tracks in a group of three, so that none comes within a
+  wire and a spacing of the top level's M7 tracks; every rail joins every strap of its net by a
+  single-cut stack;
+* horizontal M8 straps and vertical M9 straps, 2 um wide (the widest that the deck allows) and
+  1 um apart, each net every 6 um, so that each net covers a third of each layer;
+* over each macro, M7 straps on every track group (VDD and VSS alternating every 0.192 um, on
+  the block's own tracks) from the macro grid, which join its M4 supply bars by single-cut
+  stacks and M8 above; a 64x64 register file of the delay lines draws 8.9 mW (6.9 mW by its
+  Liberty view and the 2 mW that the specification adds), and with the straps of the core grid
+  alone it read 4.1% of drop.
+
+The M7 straps are there because a mesh of M8 across M9 cannot reach the rails through stacks
+alone: every stack from a rail to M9 passes M8, and under the other net's M8 straps the rails
+are left unconnected. M7 is the lowest layer that crosses the rails and lies under M8. Outside
+the macros the straps take about 7% of the block's M7 tracks (264 of 3,788), while the routed
+signals use about 15% of the block's M7 track length (140,800 um), so they cost the routing
+little. Over the macros they take every other track of the block's, where signals only pass
+over the macros and M5 and M6 stay free. Where the core grid's straps meet a macro grid's, a
+strap end can fall inside an M8 strap of its net, and the V7 cuts there then lack M7 beyond the
+last cut, which breaks the deck's V7 enclosure rule; ending those straps in the gaps between M8
+straps is still to be done.
+
+The block's supply pins are its M9 straps. On the bench's workload at the typical corner the
+block takes 227 mW by its instances' Liberty views, 2.4 W/mm2 of die; the drop analysis adds the
+specification's 4 mW for each 256x128 RAM and 2 mW for each other macro, 339 mW in all
+(3.6 W/mm2). Fed at the bumps, the drop is 2.34% on VDD, at a delay line's register file, and
+2.91% on VSS, in the south-east corner's logic (sign-off, run r17). VSS has the least margin:
+the bumps nearest the die's four corners are all VDD, and the south-east corner lies 38 um east
+of the last bump column and about 80 um from the nearest VSS bumps. The earlier grids read 43%
+and 57% (M9 straps fed through the rails alone) and 4.13% and 3.54% (the mesh without the straps
+over the macros). The flow's own estimate (``make ir-estimate``) reads 1.88% and 2.37% on this
+grid.
 
 Layout flow
 ===========
