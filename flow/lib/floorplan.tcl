@@ -49,6 +49,13 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 
 source $block_dir/pdn.tcl
 pdngen
+# a block's pdn.tcl may name layers whose via arrays must not run to a strap's end
+if {[info exists pdn_trim_layers]} {
+  source flow/lib/pdn_trim.tcl
+  foreach {layer enclosure} $pdn_trim_layers {
+    pdn_trim $layer $enclosure
+  }
+}
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $stage_dir/reports/grid_$net.rpt
 }

@@ -53,3 +53,9 @@ define_pdn_grid -name macros -voltage_domains Core -macro -default \
 add_pdn_stripe -grid macros -layer M7 -width 0.032 -pitch 0.384 -offset 0.1 -snap_to_grid -starts_with POWER
 add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch 0.08
 add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.08 -max_rows 8
+
+# Where the core grid's M7 straps meet a macro grid's, a strap can end inside an M8 strap of its
+# net with its V7 cuts running to that end; the deck wants 11 nm of M7 beyond a V7 cut along the
+# strap (V7.M7.EN.1, three markers in sign-off before this). Those arrays are removed after the
+# grid is built (flow/lib/pdn_trim.tcl).
+set pdn_trim_layers {M7 0.011}
