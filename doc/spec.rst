@@ -476,9 +476,8 @@ the macros the straps take about 7% of the block's M7 tracks (264 of 3,788), whi
 signals use about 15% of the block's M7 track length (140,800 um), so they cost the routing
 little. Over the macros they take every other track of the block's, where signals only pass
 over the macros and M5 and M6 stay free. Where the core grid's straps meet a macro grid's, a
-strap end can fall inside an M8 strap of its net, and the V7 cuts there then lack M7 beyond the
-last cut, which breaks the deck's V7 enclosure rule; ending those straps in the gaps between M8
-straps is still to be done.
+strap end can fall inside an M8 strap of its net; the V7 arrays whose cuts reach such an end
+(59) are removed after the grid is built, since the deck wants 11 nm of M7 beyond a V7 cut.
 
 The block's supply pins are its M9 straps. On the bench's workload at the typical corner the
 block takes 227 mW by its instances' Liberty views, 2.4 W/mm2 of die; the drop analysis adds the

@@ -190,4 +190,4 @@ Area is standard-cell area without macros.
      - 0
      - +10.2 at FF (sign-off +9.7)
      - 536 gcell edges over the adjusted capacity, all with free tracks
-     - 0 router violations; DRC deck: 3 markers of V7.M7.EN.1
+     - 0 router violations; DRC deck: 3 markers of V7.M7.EN.1, none after 316e0b0

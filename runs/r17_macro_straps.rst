@@ -144,3 +144,29 @@ straps ran whole over the macros, had none.
 Not built in this pass: ending the straps in the gaps between M8 straps, or keeping the cuts off
 their ends. The router's own check (``routing``) was not run on this layout, and no whole run.
 The row ``pbs_core:drc`` in ``signoff/pending`` lists the rule.
+
+V7 arrays at strap ends
+=======================
+
+Commit 316e0b0 removes, right after the grid is built, every V7 array whose cuts reach within
+11 nm of an end of their M7 strap (``flow/lib/pdn_trim.tcl``, named by the block's
+``pdn_trim_layers``): 59 of 33,425 arrays. The rest of the layout comes out as before (219,465
+cells, setup +2.4 ps, hold +10.2 ps at FF, 0 router violations, the same feed points), and
+``check-tech`` and ``check-flow`` pass. Sign-off on it, ``--only drc -j 11`` and
+``--only grid,power,ir -j 3`` side by side:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1849 s
+           fail pending/*: nothing fails under the pending row pbs_core:drc: remove the row
+           note: 197288 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  grid         7 of 7 items passed, 314 s
+   PASS  power        4 of 4 items passed, 2021 s
+   PASS  ir           2 of 2 items passed, 2492 s
+           drop/VDD 2.3446 % (at most 3), 16.4 mV at u_fft.u_lane0.u_delay_64.g_64x64.u_macro
+           drop/VSS 2.9091 % (at most 3), 20.4 mV at clkbuf_leaf_399__036919_ (355.914, 5.94)
+
+The deck no longer finds V7.M7.EN.1 or any other rule beyond the stock classes; the check failed
+only on the pending row written for the markers, which is removed.
+
+The drop stays at 2.34% on VDD and moves to 2.91% (from 2.9087 to 2.9091) on VSS. The router's check and the timing checks were not run again on this layout; its timing in the flow is as before.
