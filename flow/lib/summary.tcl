@@ -66,9 +66,12 @@ proc write_endpoints {path {endpoints {}}} {
     if {$target eq ""} {
       continue
     }
-    set timing_path [find_timing_paths -path_delay max -scenes slow -to $target -group_path_count 1 -endpoint_path_count 1]
-    if {$timing_path ne ""} {
-      lappend found [list $endpoint [get_property $timing_path slack]]
+    # a macro pin with two setup arcs gives a path for each, so the worst is kept
+    set slacks [lmap timing_path [find_timing_paths -path_delay max -scenes slow -to $target -group_path_count 1 -endpoint_path_count 1] {
+      get_property $timing_path slack
+    }]
+    if {[llength $slacks]} {
+      lappend found [list $endpoint [tcl::mathfunc::min {*}$slacks]]
     }
   }
   set table [open $path w]
