@@ -25,16 +25,17 @@ RESERVED_INDEX = 2
 
 # Unit R (kohm/um) and C (fF/um, ground and coupling) of the signal layers: OpenRCX's averages
 # over the wire segments of the routed block, from the kit's rules, measured on the layout with
-# the M7 to M9 supply mesh, whose M7 straps raise M7's unit capacitance by 14%. They replace the
-# kit's own values, which were fitted to whole nets of other designs and came out 13 to 56% high
-# in R on M2 to M4 and 9 to 15% high in C on M2 to M5 here.
+# the M7 to M9 supply mesh and the M7 straps over the macros, which raised M7's unit capacitance
+# 6.5% over its value on the mesh without them. They replace the kit's own values, which were fitted
+# to whole nets of other designs and came out 13 to 56% high in R on M2 to M4 and 9 to 15% high
+# in C on M2 to M5 here.
 MEASURED_LAYER_RC = {
-    "M2": (2.9712e-02, 1.6105e-01),
-    "M3": (3.1287e-02, 1.4162e-01),
-    "M4": (1.8036e-02, 1.6996e-01),
-    "M5": (1.8993e-02, 1.5681e-01),
-    "M6": (1.1880e-02, 1.6280e-01),
-    "M7": (1.2510e-02, 1.6654e-01),
+    "M2": (2.9713e-02, 1.6157e-01),
+    "M3": (3.1287e-02, 1.4278e-01),
+    "M4": (1.8037e-02, 1.7305e-01),
+    "M5": (1.8993e-02, 1.5974e-01),
+    "M6": (1.1880e-02, 1.6665e-01),
+    "M7": (1.2510e-02, 1.7812e-01),
 }
 
 CLOCK_BUFFERS = ["BUFx4", "BUFx6f", "BUFx8", "BUFx12f", "BUFx16f"]
