@@ -145,42 +145,49 @@ def _butterfly(a, b, inverse):
 QUARTER_EXPONENT = np.array([0, 2, 1, 3], dtype=np.int64)
 
 
+def radix4(y, h, inverse):
+    """Both butterfly stages of every block of span 4 h, shaped (..., blocks, 4, h)."""
+    re, im = y
+    shape = re.shape[:-1] + (POINTS // (4 * h), 4, h)
+    re = re.reshape(shape)
+    im = im.reshape(shape)
+
+    # first stage, span 2h
+    top, bottom = _butterfly((re[..., 0:2, :], im[..., 0:2, :]),
+                             (re[..., 2:4, :], im[..., 2:4, :]), inverse)
+    bottom_re = bottom[0].copy()
+    bottom_im = bottom[1].copy()
+    if inverse:
+        bottom_re[..., 1, :] = wrap32(-bottom[1][..., 1, :])
+        bottom_im[..., 1, :] = bottom[0][..., 1, :]
+    else:
+        bottom_re[..., 1, :] = bottom[1][..., 1, :]
+        bottom_im[..., 1, :] = wrap32(-bottom[0][..., 1, :])
+    re = np.concatenate((top[0], bottom_re), axis=-2)
+    im = np.concatenate((top[1], bottom_im), axis=-2)
+
+    # second stage, span h
+    first, second = _butterfly((re[..., 0::2, :], im[..., 0::2, :]),
+                               (re[..., 1::2, :], im[..., 1::2, :]), inverse)
+    re = np.stack((first[0], second[0]), axis=-2).reshape(shape)
+    im = np.stack((first[1], second[1]), axis=-2).reshape(shape)
+    return re, im
+
+
+def twiddle_factor(h, inverse):
+    """Factors of the twiddle after the block of span 4 h, shaped (4, h)."""
+    exponent = (64 // h) * QUARTER_EXPONENT[:, None] * np.arange(h)[None, :]
+    factor = (R[exponent, 0], R[exponent, 1])
+    return conj(factor) if inverse else factor
+
+
 def _stage_pairs(y, inverse):
     re, im = y
     batch = re.shape[:-1]
     for h in (64, 16, 4, 1):
-        shape = batch + (POINTS // (4 * h), 4, h)
-        re = re.reshape(shape)
-        im = im.reshape(shape)
-
-        # first stage, span 2h
-        top, bottom = _butterfly((re[..., 0:2, :], im[..., 0:2, :]),
-                                 (re[..., 2:4, :], im[..., 2:4, :]), inverse)
-        bottom_re = bottom[0].copy()
-        bottom_im = bottom[1].copy()
-        if inverse:
-            bottom_re[..., 1, :] = wrap32(-bottom[1][..., 1, :])
-            bottom_im[..., 1, :] = bottom[0][..., 1, :]
-        else:
-            bottom_re[..., 1, :] = bottom[1][..., 1, :]
-            bottom_im[..., 1, :] = wrap32(-bottom[0][..., 1, :])
-        re = np.concatenate((top[0], bottom_re), axis=-2)
-        im = np.concatenate((top[1], bottom_im), axis=-2)
-
-        # second stage, span h
-        first, second = _butterfly((re[..., 0::2, :], im[..., 0::2, :]),
-                                   (re[..., 1::2, :], im[..., 1::2, :]), inverse)
-        re = np.stack((first[0], second[0]), axis=-2).reshape(shape)
-        im = np.stack((first[1], second[1]), axis=-2).reshape(shape)
-
-        # twiddle
+        re, im = radix4((re, im), h, inverse)
         if h > 1:
-            exponent = (64 // h) * QUARTER_EXPONENT[:, None] * np.arange(h)[None, :]
-            factor = (R[exponent, 0], R[exponent, 1])
-            if inverse:
-                factor = conj(factor)
-            re, im = cmul((re, im), factor)
-
+            re, im = cmul((re, im), twiddle_factor(h, inverse))
         re = re.reshape(batch + (POINTS,))
         im = im.reshape(batch + (POINTS,))
     return re, im
@@ -198,10 +205,14 @@ def digit_lanes(digits):
     return lane0, lane1
 
 
-def forward_transform(lanes, tw, td):
+def twist_lanes(lanes, tw):
     factor = twist_factors(tw)
-    x0 = twist(lanes[0], (factor[0][:256], factor[1][:256]))
-    x1 = twist(lanes[1], (factor[0][256:], factor[1][256:]))
+    return (twist(lanes[0], (factor[0][:256], factor[1][:256])),
+            twist(lanes[1], (factor[0][256:], factor[1][256:])))
+
+
+def forward_transform(lanes, tw, td):
+    x0, x1 = twist_lanes(lanes, tw)
     return transform(x0, x1, td, inverse=False)
 
 
