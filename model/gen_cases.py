@@ -18,15 +18,20 @@ ROTATION_MASKS = [
 ]
 
 CASES = [
-    # name, ciphertexts, steps, batches, masks, fill ignored mask bits
-    ("basic", 4, 2, 1, None, True),
-    ("rot", 4, 4, 1, ROTATION_MASKS, False),
-    ("short", 2, 3, 1, None, True),
-    ("single", 1, 2, 1, None, False),
-    ("long", 4, 8, 1, None, False),
-    ("back2back", 4, 2, 2, None, False),
-    ("masks", 3, 9, 1, None, True),
+    # name, ciphertexts, steps, batches, masks, fill ignored mask bits, ciphertext set near a rounding step
+    ("basic", 4, 2, 1, None, True, None),
+    ("rot", 4, 4, 1, ROTATION_MASKS, False, 2),
+    ("short", 2, 3, 1, None, True, None),
+    ("single", 1, 2, 1, None, False, None),
+    ("long", 4, 8, 1, None, False, None),
+    ("back2back", 4, 2, 2, None, False, None),
+    ("masks", 3, 9, 1, None, True, None),
 ]
+
+# the product at lane 0's first twiddle that is placed: row A level 1, 2 k1 + k2 = 1, n3 = 5
+WINDOW_PRODUCT = (0, 1, 5)
+WINDOW = 32
+LOW30 = (1 << 30) - 1
 
 
 def write_hex(path, values, digits):
@@ -79,7 +84,100 @@ def write_debug(directory, trace):
     write_hex(os.path.join(directory, "acc.hex"), pm.acc_words(trace["acc"]), 32)
 
 
-def make_case(rng, root, keys, tables, name, count, steps, batches, masks, fill):
+def first_twiddle_input(frame, tw):
+    """Lane 0's operands at the first twiddle of a forward frame, shaped (4, 64)."""
+    x0, x1 = pm.twist_lanes(pm.digit_lanes(frame), tw)
+    u = (pm.wrap32(x0[0] + x1[0]), pm.wrap32(x0[1] + x1[1]))
+    re, im = pm.radix4(u, 64, inverse=False)
+    return re[0], im[0]
+
+
+def window_distance(digits, tw):
+    """How far the imaginary sum of WINDOW_PRODUCT lies below a rounding step of 2^30."""
+    row, quarter, n = WINDOW_PRODUCT
+    w_re, w_im = (int(f[quarter, n]) for f in pm.twiddle_factor(64, inverse=False))
+    re, im = first_twiddle_input(digits[row], tw)
+    total = int(re[quarter, n]) * w_im + int(im[quarter, n]) * w_re
+    return (1 << 29) - (total & LOW30)
+
+
+def accumulator_for_digits(acc, digits):
+    """An accumulator whose differences at mask value 1 have these digits.
+
+    Each difference keeps its low 16 bits. The rotated coefficient i is acc[i - 1], and -acc[1023]
+    for i = 0, so acc[i] = acc[i - 1] - t[i] gives every t[i] from i = 1 on, and t[0] fixes
+    2 acc[0]. Of the two roots, the one with the top bit of the given acc[0] is taken.
+    """
+    acc = np.asarray(acc, dtype=np.int64)
+    t = pm.wrap32(pm.rotate(acc, 1) - acc)
+    result = np.empty_like(acc)
+    for column in range(2):
+        u = ((t[column] + (1 << 15)) >> 16) & 0xFFFF
+        level1, level2 = digits[column], digits[2 + column]
+        wanted = ((((level1 & 0xFF) - (level2 < 0)) & 0xFF) << 8) | (level2 & 0xFF)
+        target = (t[column] + (((wanted - u) & 0xFFFF) << 16)) & pm.MASK32
+        twice = (int(target[1:].sum()) - int(target[0])) & pm.MASK32
+        first = (twice >> 1) | (int(acc[column, 0]) & (1 << 31))
+        result[column] = (first - np.concatenate(([0], np.cumsum(target[1:])))) & pm.MASK32
+    return result
+
+
+def place_in_window(acc, mask_value, tw):
+    """Set four digits of the first step so that WINDOW_PRODUCT lies in the window.
+
+    A carry of WINDOW more into that imaginary sum changes its rounded value. The digit pairs of
+    samples n3 and n3 + 64 are chosen by matching their parts of the sum modulo 2^30, and
+    of the pairs that fit the one with the lowest index (real digit + 256 imaginary digit, as
+    unsigned bytes) is taken.
+    """
+    if mask_value != 1:
+        raise ValueError("the window is placed through a first step with mask value 1")
+    row, quarter, n = WINDOW_PRODUCT
+    inputs = (n, n + 64)
+    digits = pm.digit_polynomials(acc, 1)
+    w_re, w_im = (int(f[quarter, n]) for f in pm.twiddle_factor(64, inverse=False))
+
+    # the sum without both inputs
+    frame = digits[row].copy()
+    frame[[m + half for m in inputs for half in (0, 512)]] = 0
+    re, im = first_twiddle_input(frame, tw)
+    rest = int(re[quarter, n]) * w_im + int(im[quarter, n]) * w_re
+
+    # the part of every digit pair at each input; the path from u to the twiddle is linear
+    pairs = np.arange(1 << 16)
+    real = ((pairs & 0xFF) ^ 0x80) - 0x80
+    imaginary = ((pairs >> 8) ^ 0x80) - 0x80
+    factor = pm.twist_factors(tw)
+    parts = []
+    for m in inputs:
+        unit = np.zeros(256, dtype=np.int64)
+        unit[m] = 1
+        c_re, c_im = (int(v[0, quarter, n]) for v in pm.radix4((unit, 0 * unit), 64, inverse=False))
+        t_re, t_im = pm.twist((real, imaginary), (factor[0][m], factor[1][m]))
+        x_re = c_re * t_re - c_im * t_im
+        x_im = c_re * t_im + c_im * t_re
+        parts.append((x_re * w_im + x_im * w_re) & LOW30)
+
+    # meet in the middle
+    order = np.argsort(parts[1], kind="stable")
+    second = parts[1][order]
+    fits = []
+    for below in range(1, WINDOW + 1):
+        target = ((1 << 29) - below - rest - parts[0]) & LOW30
+        index = np.minimum(np.searchsorted(second, target), len(second) - 1)
+        fits += [(int(a), int(order[index[a]])) for a in np.nonzero(second[index] == target)[0]]
+    chosen = min(fits)
+
+    for m, pair in zip(inputs, chosen):
+        digits[row, m] = real[pair]
+        digits[row, m + 512] = imaginary[pair]
+    result = accumulator_for_digits(acc, digits)
+    assert np.array_equal(pm.digit_polynomials(result, 1), digits)
+    assert 0 < window_distance(digits, tw) <= WINDOW
+    return result
+
+
+def make_case(rng, root, keys, tables, name, count, steps, batches, masks, fill, placed):
     in_words = []
     out_words = []
     for batch in range(batches):
@@ -88,6 +186,8 @@ def make_case(rng, root, keys, tables, name, count, steps, batches, masks, fill)
             batch_masks = [[int(a) for a in rng.integers(0, 2048, steps)] for _ in range(count)]
         else:
             batch_masks = masks
+        if placed is not None:
+            accs[placed] = place_in_window(accs[placed], batch_masks[placed][0], tables[0])
         in_words += pm.west_stream(accs, batch_masks, steps, rng if fill else None)
         for q, acc in enumerate(accs):
             for step in range(steps):
@@ -112,8 +212,8 @@ def generate(root):
     tables = pm.default_tables()
     write_tables(root, tables)
     keys = make_keys(rng, root)
-    for name, count, steps, batches, masks, fill in CASES:
-        make_case(rng, root, keys, tables, name, count, steps, batches, masks, fill)
+    for name, count, steps, batches, masks, fill, placed in CASES:
+        make_case(rng, root, keys, tables, name, count, steps, batches, masks, fill, placed)
 
 
 def main():

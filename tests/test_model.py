@@ -457,3 +457,12 @@ def test_case_streams(name):
             masks = [(mask_words[q][i // 8] >> (16 * (i % 8))) & 0x7FF for i in range(steps)]
             results += pm.acc_words(pm.blind_rotate(accs[q], masks, keys, steps, tables))
     assert results == expected
+
+
+def test_rot_case_places_a_product_in_the_window():
+    import gen_cases
+
+    stream = read_hex(os.path.join(CASES, "rot", "in.hex"))
+    acc = pm.acc_from_words(stream[2 * 513:2 * 513 + 512])
+    distance = gen_cases.window_distance(pm.digit_polynomials(acc, 1), TABLES[0])
+    assert 0 < distance <= gen_cases.WINDOW
