@@ -191,3 +191,13 @@ Area is standard-cell area without macros.
      - +10.2 at FF (sign-off +9.7)
      - 536 gcell edges over the adjusted capacity, all with free tracks
      - 0 router violations; DRC deck: 3 markers of V7.M7.EN.1, none after 316e0b0
+   * - `mutant 14 and a product near rounding <r18_mutant14.rst>`_
+     - 5621648
+     - RTL mutants, 29 of 30 and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
