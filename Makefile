@@ -23,16 +23,29 @@ bench:
 
 -include flow.mk
 
-# four-state simulation: no control output unknown after reset
-# own proofs (tests/formal/README.rst); only a successful proof passes
+# own proofs (tests/formal/README.rst); only a successful proof passes, and every proof runs
 FORMAL_DIR := $(BUILD)/formal
+FORMAL_RTL := $(FORMAL_DIR)/rtl
+FORMAL_PROOFS := decomposer_ce in_port_shift mask_rules
 formal:
-	@mkdir -p $(FORMAL_DIR)/decomposer_ce
-	sed '/^  \/\/ checks$$/,/^endmodule/{/^endmodule/!d}' rtl/pbs_decomposer.sv > $(FORMAL_DIR)/decomposer_ce/pbs_decomposer.sv
-	cp tests/formal/decomposer_ce.sby tests/formal/decomposer_ce_props.sv tests/formal/decomposer_ce_stubs.sv $(FORMAL_DIR)/decomposer_ce/
-	cd $(FORMAL_DIR)/decomposer_ce && sby -f decomposer_ce.sby > sby.log 2>&1 || { tail -5 sby.log; exit 1; }
-	grep "DONE (PASS" $(FORMAL_DIR)/decomposer_ce/sby.log
+	rm -rf $(FORMAL_RTL)
+	@mkdir -p $(FORMAL_RTL)
+	sed '/^  \/\/ checks$$/,/^endmodule/{/^endmodule/!d}' rtl/pbs_decomposer.sv > $(FORMAL_RTL)/pbs_decomposer.sv
+	sed '/^  \/\/ protocol checks$$/,/^endmodule/{/^endmodule/!d}' rtl/pbs_sequencer.sv > $(FORMAL_RTL)/pbs_sequencer.sv
+	sed '/^    assert property/,/\$$error/d' rtl/pbs_in_port.sv > $(FORMAL_RTL)/pbs_in_port.sv
+	cp rtl/pbs_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv $(FORMAL_RTL)/
+	! grep -n 'assert property' $(FORMAL_RTL)/*.sv
+	sed -f tests/formal/in_port_shift_mutant.sed $(FORMAL_RTL)/pbs_in_port.sv > $(FORMAL_RTL)/pbs_in_port_mutant.sv
+	test $$(diff $(FORMAL_RTL)/pbs_in_port.sv $(FORMAL_RTL)/pbs_in_port_mutant.sv | grep -c '^>') -eq 2
+	status=0; for proof in $(FORMAL_PROOFS); do \
+	  rm -rf $(FORMAL_DIR)/$$proof && mkdir -p $(FORMAL_DIR)/$$proof && \
+	  cp $(FORMAL_RTL)/*.sv tests/formal/*.sv tests/formal/*.v tests/formal/$$proof.sby $(FORMAL_DIR)/$$proof/ && \
+	  (cd $(FORMAL_DIR)/$$proof && sby -f $$proof.sby > sby.log 2>&1); \
+	  grep "DONE (" $(FORMAL_DIR)/$$proof/sby.log || tail -5 $(FORMAL_DIR)/$$proof/sby.log; \
+	  grep -q "DONE (PASS" $(FORMAL_DIR)/$$proof/sby.log || status=1; \
+	done; exit $$status
 
+# four-state simulation: no control output unknown after reset
 xcheck: $(BUILD)/xcheck/xcheck.log
 
 $(BUILD)/xcheck/files.f: design.json

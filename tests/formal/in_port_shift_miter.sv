@@ -1,0 +1,141 @@
+module in_port_shift_miter (
+  input logic              clk,
+  input logic              rst,
+  input logic              test_en,
+  input logic              in_valid,
+  input logic [127:0]      in_data,
+  input logic              in_first,
+  input logic [1:0]        in_count,
+  input logic [9:0]        cfg_steps,
+  input logic              batch_open,
+  input logic [3:0]        slot_free,
+  input logic [3:0]        mask_pop
+);
+  logic              in_ready [2];
+  logic              batch_start [2];
+  logic [1:0]        batch_count [2];
+  logic [9:0]        batch_steps [2];
+  logic              loaded [2];
+  logic [1:0]        loaded_q [2];
+  logic [3:0]        mask_avail [2];
+  logic [3:0][10:0]  mask_value [2];
+  logic [1:0]        bank_q [2];
+  logic [1:0]        bank_en [2];
+  logic [1:0][7:0]   bank_addr [2];
+  logic [1:0][127:0] bank_wdata [2];
+
+  pbs_in_port u_design (
+    .clk, .rst, .test_en, .in_valid, .in_ready (in_ready[0]), .in_data, .in_first, .in_count,
+    .cfg_steps, .batch_open, .slot_free, .batch_start (batch_start[0]),
+    .batch_count (batch_count[0]), .batch_steps (batch_steps[0]), .loaded (loaded[0]),
+    .loaded_q (loaded_q[0]), .mask_avail (mask_avail[0]), .mask_value (mask_value[0]), .mask_pop,
+    .bank_q (bank_q[0]), .bank_en (bank_en[0]), .bank_addr (bank_addr[0]),
+    .bank_wdata (bank_wdata[0])
+  );
+
+  pbs_in_port_mutant u_mutant (
+    .clk, .rst, .test_en, .in_valid, .in_ready (in_ready[1]), .in_data, .in_first, .in_count,
+    .cfg_steps, .batch_open, .slot_free, .batch_start (batch_start[1]),
+    .batch_count (batch_count[1]), .batch_steps (batch_steps[1]), .loaded (loaded[1]),
+    .loaded_q (loaded_q[1]), .mask_avail (mask_avail[1]), .mask_value (mask_value[1]), .mask_pop,
+    .bank_q (bank_q[1]), .bank_en (bank_en[1]), .bank_addr (bank_addr[1]),
+    .bank_wdata (bank_wdata[1])
+  );
+
+  // both copies start from one state, in reset
+  logic start = 1'b1;
+
+  always_ff @(posedge clk) start <= 1'b0;
+
+  always_comb begin
+    if (start) begin
+      assume (rst);
+      assume (u_mutant.phase == u_design.phase);
+      assume (u_mutant.ready == u_design.ready);
+      assume (u_mutant.batch_start == u_design.batch_start);
+      assume (u_mutant.batch_count == u_design.batch_count);
+      assume (u_mutant.batch_steps == u_design.batch_steps);
+      assume (u_mutant.write_valid == u_design.write_valid);
+      assume (u_mutant.loaded == u_design.loaded);
+      assume (u_mutant.loaded_q == u_design.loaded_q);
+      assume (u_mutant.mask_count == u_design.mask_count);
+      assume (u_mutant.g_mask[0].field == u_design.g_mask[0].field);
+      assume (u_mutant.g_mask[1].field == u_design.g_mask[1].field);
+      assume (u_mutant.g_mask[2].field == u_design.g_mask[2].field);
+      assume (u_mutant.g_mask[3].field == u_design.g_mask[3].field);
+      assume (u_mutant.load_q == u_design.load_q);
+      assume (u_mutant.word == u_design.word);
+      assume (u_mutant.mask_round == u_design.mask_round);
+      assume (u_mutant.last_q == u_design.last_q);
+      assume (u_mutant.mask_rounds == u_design.mask_rounds);
+      assume (u_mutant.write_data == u_design.write_data);
+      assume (u_mutant.write_q == u_design.write_q);
+      assume (u_mutant.write_word == u_design.write_word);
+      assume (u_mutant.g_mask[0].head == u_design.g_mask[0].head);
+      assume (u_mutant.g_mask[1].head == u_design.g_mask[1].head);
+      assume (u_mutant.g_mask[2].head == u_design.g_mask[2].head);
+      assume (u_mutant.g_mask[3].head == u_design.g_mask[3].head);
+      assume (u_mutant.g_mask[0].tail == u_design.g_mask[0].tail);
+      assume (u_mutant.g_mask[1].tail == u_design.g_mask[1].tail);
+      assume (u_mutant.g_mask[2].tail == u_design.g_mask[2].tail);
+      assume (u_mutant.g_mask[3].tail == u_design.g_mask[3].tail);
+    end
+  end
+
+  // the sequencer pops ciphertext 1 only while it holds a mask word (mask_rules)
+  always_comb begin
+    if (!rst && mask_pop[1]) begin
+      assume (mask_avail[0][1]);
+    end
+  end
+
+  // outputs
+  always_comb begin
+    assert (in_ready[1] == in_ready[0]);
+    assert (batch_start[1] == batch_start[0]);
+    assert (batch_count[1] == batch_count[0]);
+    assert (batch_steps[1] == batch_steps[0]);
+    assert (loaded[1] == loaded[0]);
+    assert (loaded_q[1] == loaded_q[0]);
+    assert (mask_avail[1] == mask_avail[0]);
+    assert (mask_value[1][0] == mask_value[0][0]);
+    assert (mask_value[1][2] == mask_value[0][2]);
+    assert (mask_value[1][3] == mask_value[0][3]);
+    if (mask_avail[0][1]) begin
+      assert (mask_value[1][1] == mask_value[0][1]);
+    end
+    assert (bank_q[1] == bank_q[0]);
+    assert (bank_en[1] == bank_en[0]);
+    assert (bank_addr[1] == bank_addr[0]);
+    assert (bank_wdata[1] == bank_wdata[0]);
+  end
+
+  // state; the head of ciphertext 1 may differ while it holds no mask word
+  always_comb begin
+    assert (u_mutant.phase == u_design.phase);
+    assert (u_mutant.ready == u_design.ready);
+    assert (u_mutant.load_q == u_design.load_q);
+    assert (u_mutant.word == u_design.word);
+    assert (u_mutant.mask_round == u_design.mask_round);
+    assert (u_mutant.last_q == u_design.last_q);
+    assert (u_mutant.mask_rounds == u_design.mask_rounds);
+    assert (u_mutant.mask_count == u_design.mask_count);
+    assert (u_mutant.g_mask[0].field == u_design.g_mask[0].field);
+    assert (u_mutant.g_mask[1].field == u_design.g_mask[1].field);
+    assert (u_mutant.g_mask[2].field == u_design.g_mask[2].field);
+    assert (u_mutant.g_mask[3].field == u_design.g_mask[3].field);
+    assert (u_mutant.g_mask[0].tail == u_design.g_mask[0].tail);
+    assert (u_mutant.g_mask[1].tail == u_design.g_mask[1].tail);
+    assert (u_mutant.g_mask[2].tail == u_design.g_mask[2].tail);
+    assert (u_mutant.g_mask[3].tail == u_design.g_mask[3].tail);
+    assert (u_mutant.g_mask[0].head == u_design.g_mask[0].head);
+    assert (u_mutant.g_mask[2].head == u_design.g_mask[2].head);
+    assert (u_mutant.g_mask[3].head == u_design.g_mask[3].head);
+    if (!start) begin
+      assert (u_design.mask_count[1] != 2'd3);
+    end
+    if (u_design.mask_count[1] != 2'd0) begin
+      assert (u_mutant.g_mask[1].head == u_design.g_mask[1].head);
+    end
+  end
+endmodule
