@@ -184,7 +184,8 @@ module mac_read_miter (
     return valid && row != 2'd0 && set == macro[3] && position[0];
   endfunction
 
-  function automatic logic unloads_macro(logic valid, logic set, logic [8:0] step, logic [3:0] macro);
+  function automatic logic unloads_macro(logic valid, logic set, logic [8:0] step,
+                                         logic [3:0] macro);
     return valid && set == macro[3] && step[8] == macro[2] && step[0] == macro[1];
   endfunction
 
