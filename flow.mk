@@ -3,7 +3,9 @@
 
 DESIGN ?= pbs_core
 LANES ?= 2
-THREADS ?= 8
+# The placer and the router repeat a layout exactly only at the same thread count, and the
+# recorded layouts were built at six.
+THREADS ?= 6
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 KLAYOUT ?= klayout
