@@ -1,6 +1,6 @@
 # commands of the tools that run each step; flow.mk names none of them
 
-THREADS ?= 8
+THREADS ?= 6
 
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
