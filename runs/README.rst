@@ -201,3 +201,13 @@ Area is standard-cell area without macros.
      -
      -
      -
+   * - `RC table and a whole sign-off run <r19_whole_signoff.rst>`_
+     - dbf0a7b (layout rebuilt identically by 442ce93 in a CI rehearsal)
+     - final; whole sign-off run: SIGNOFF PASS, 28 checks passed
+     - 217,840
+     - 29,707
+     - +5.5 (sign-off +11.2)
+     - 0
+     - +10.4 at FF (sign-off +10.4)
+     - 483 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router violations; routing, DRC deck (stock classes only) and LVS pass
