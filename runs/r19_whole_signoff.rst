@@ -126,7 +126,7 @@ rehearsal, not in a whole run:
   hung at a load period of 30 ns before the change); ``busy_table`` writes the table registers
   while accumulator 0 loads. Together they take 2.0% of the bench's instructions away, and the
   workload's window moves to 86,609 to 107,119 ns;
-* ``make formal`` proves survivors 22 and 94 in four more proofs (``tests/formal/README.rst``).
+* ``make formal`` proves survivors 22 and 94 in four more proofs (*Formal checks*, the notes beside the proofs).
 
 ``make ci`` in a fresh worktree of 442ce93 with an empty build folder and an empty HOME passed in
 2,596 s, with the whole sign-off run above still going: the five own proofs, bench (54 s),
