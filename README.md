@@ -56,6 +56,9 @@ that the description leaves unstated. VSS drop keeps only 0.09 points of margin.
 | equivalence of the final netlist | proved | proved through the synthesized netlist in two proofs (119 s and 183 s); sign-off equivalence passes | `equiv`, r19, dbf0a7b | met |
 | testbench, coverage, mutants | pass, 90% lines and branches, bars | pass (11 runs, 54 s on a loaded machine), lines 99.78%, branches 99.13%, mutants 29 of 30 and 18 of 20; survivors 22, 91 and 94 answered by `make formal` (91 proved; 22 and 94 proved at their units under stated assumptions) | r19; CI rehearsal of 442ce93 | met, bench time open |
 
+Toggle coverage was not measured. Sign-off holds only emitted Verilog to toggles (85%), and
+judges hand-written RTL such as this by lines and branches.
+
 `pbs_core` is the only level, so its own timing is the flat timing of the block; no timing across
 levels exists to be run. `signoff/pending` lists every miss with its figure.
 
