@@ -234,9 +234,31 @@ A write to ``TABLE_IM`` while ``CTRL.ENABLE`` is 1 or ``STATUS.BUSY`` is 1 compl
 ``apb_pslverr`` and writes nothing, since both tables are read in every slot. A ``TABLE_IM`` write
 that a core reset cuts also completes with ``apb_pslverr``; its entry may or may not have been
 written, and ``TABLE_INDEX`` moves only on a write that completes without error, so a retry
-writes the same entry again. ``CTRL`` and
-``STEPS`` are copied to the core after each write to either. A change of ``STEPS`` takes effect
-at the next batch; clearing ``ENABLE`` lets running slots finish and starts no new one.
+writes the same entry again.
+
+``CTRL`` and ``STEPS`` are copied to the core together after each write to either, and both
+values come into force in the core on the same ``core_clk`` edge. The copy starts at the rising
+edge of ``apb_pclk`` that ends the write (``apb_pready`` sampled 1), or, if the handshake between
+the clocks is then busy with an earlier copy or a core register access, when that handshake ends.
+It carries the values that the two registers hold when it starts. With Ta the period of
+``apb_pclk``, Tc that of ``core_clk`` and m = floor(3 Tc / Ta) + 1, a written value is in force
+at most (4 + 2m) Ta + 3 Tc after the edge that ends its write. The worst case is a copy of the
+earlier values that starts on the edge at which the write is taken, so that the new values wait
+for the whole handshake of that copy. At the specification's clocks m = 1, and the bound is
+62.2 ns (84 cycles of ``core_clk``).
+
+A word with ``in_first`` accepted later than the bound takes the new ``STEPS``, and one accepted
+earlier takes the old or the new value. The batch in progress keeps its ``STEPS``.
+``ENABLE`` is sampled 17 ``core_clk`` cycles before each slot boundary (each frame boundary while
+the engine waits), so a new value acts at the first such boundary more than 17 cycles after it
+is in force. Clearing ``ENABLE`` lets running slots finish and starts no new one.
+
+Accesses to ``CTRL``, ``STEPS``, ``TABLE_INDEX``, ``TABLE_RE`` and ``ID`` do not wait for the
+copy, and a read of ``CTRL`` or ``STEPS`` returns the written value at once. An access to a
+``core_clk`` register that follows the write completes only after the copy is in force, so a host
+can read ``STATUS`` after the write to know that the new values are in force. Writes that follow
+each other faster than the copies are merged. Unless an APB reset comes in between, the last
+values written reach the core, and an earlier value may be in force only briefly or never.
 
 Resets
 ======
@@ -286,7 +308,13 @@ Order where requests meet
    * - APB table write while the engine runs
      - refused with ``apb_pslverr``, table unchanged
    * - APB write to ``CTRL`` or ``STEPS`` during a batch
-     - ``ENABLE`` acts at the next slot boundary; ``STEPS`` at the next batch
+     - ``ENABLE`` acts at a slot boundary and ``STEPS`` at the next batch, once the copy is in
+       force (see *APB registers*)
+   * - word with ``in_first`` while a copy of ``STEPS`` is under way
+     - the order is free up to the bound under *APB registers*: the batch takes the old or the new
+       ``STEPS``, and the new one after it
+   * - writes to ``CTRL`` or ``STEPS`` faster than the copies
+     - merged; the last values written reach the core
    * - key word during a core reset
      - dropped; it used a credit that the reset has cancelled
    * - key word arriving while ``key_sender_up`` is 0
