@@ -5,10 +5,10 @@ BUILD := build
 TOP := pbs_core
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: help model-test cases bench xcheck formal signoff-function early check-flow equiv signoff ci clean
+.PHONY: help model-test cases bench toggle-coverage toggle-report xcheck formal signoff-function early check-flow equiv signoff ci clean
 
 help:
-	@echo "targets: model-test cases bench formal synth floorplan place cts route final views early check-flow equiv scan-shift clock-skew check-rc check-margins signoff ci"
+	@echo "targets: model-test cases bench toggle-coverage formal synth floorplan place cts route final views early check-flow equiv scan-shift clock-skew check-rc check-margins signoff ci"
 
 # reference model and generated cases
 model-test:
@@ -20,6 +20,36 @@ cases:
 # testbench on the RTL
 bench:
 	bash tb/run.sh
+
+# Toggle coverage of the RTL over every bench run, outside CI because of its time. The testbench
+# and the macro models are built without coverage (tb/toggle.vlt), and the width limit is above
+# the widest signal of the RTL, so that none is skipped.
+TOGGLE_DIR := $(BUILD)/toggle
+TOGGLE_BUILD_ARGS := --coverage-toggle --coverage-max-width 8192 tb/toggle.vlt
+toggle-coverage:
+	rm -rf $(TOGGLE_DIR)
+	@mkdir -p $(TOGGLE_DIR)/runs
+	$(PYTHON) -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	  other = [run for run in runs if not run.startswith("+test=") or " " in run]; \
+	  other and sys.exit(f"bench runs that tb/run.sh cannot run by name: {other}"); \
+	  print("\n".join(run[len("+test="):] for run in runs))' > $(TOGGLE_DIR)/runs.txt
+	build=1; status=0; \
+	for run in $$(cat $(TOGGLE_DIR)/runs.txt); do \
+	  BUILD=$$build BENCH_OUT=$(TOGGLE_DIR)/bench BUILD_ARGS="$(TOGGLE_BUILD_ARGS)" \
+	    BENCH_ARGS=+verilator+coverage+file+$(TOGGLE_DIR)/runs/$$run.dat bash tb/run.sh $$run || status=1; \
+	  test -x $(TOGGLE_DIR)/bench/obj/pbs_core_tb || exit 1; \
+	  build=0; \
+	done; exit $$status
+	$(MAKE) --no-print-directory toggle-report
+
+# the merge and the report alone, from the data of the last toggle-coverage
+TOGGLE_DATA = $$(sed 's|.*|$(TOGGLE_DIR)/runs/&.dat|' $(TOGGLE_DIR)/runs.txt)
+toggle-report:
+	rm -f $(TOGGLE_DIR)/merged.dat $(TOGGLE_DIR)/report.txt $(TOGGLE_DIR)/signals.txt
+	test -s $(TOGGLE_DIR)/runs.txt
+	verilator_coverage --write $(TOGGLE_DIR)/merged.dat $(TOGGLE_DATA)
+	$(PYTHON) scripts/toggle_report.py --merged $(TOGGLE_DIR)/merged.dat --runs $(TOGGLE_DATA) \
+	  --report $(TOGGLE_DIR)/report.txt --signals $(TOGGLE_DIR)/signals.txt
 
 -include flow.mk
 
