@@ -251,7 +251,8 @@ A word with ``in_first`` accepted later than the bound takes the new ``STEPS``, 
 earlier takes the old or the new value. The batch in progress keeps its ``STEPS``.
 ``ENABLE`` is sampled 17 ``core_clk`` cycles before each slot boundary (each frame boundary while
 the engine waits), so a new value acts at the first such boundary more than 17 cycles after it
-is in force. Clearing ``ENABLE`` lets running slots finish and starts no new one.
+is in force. Frame boundaries lie every 256 cycles of ``core_clk``, the first in the first cycle
+after a core reset ends. Clearing ``ENABLE`` lets running slots finish and starts no new one.
 
 Accesses to ``CTRL``, ``STEPS``, ``TABLE_INDEX``, ``TABLE_RE`` and ``ID`` do not wait for the
 copy, and a read of ``CTRL`` or ``STEPS`` returns the written value at once. An access to a
