@@ -211,3 +211,13 @@ Area is standard-cell area without macros.
      - +10.4 at FF (sign-off +10.4)
      - 483 gcell edges over the adjusted capacity, all with free tracks
      - 0 router violations; routing, DRC deck (stock classes only) and LVS pass
+   * - `transform rows in vector form and a whole sign-off run <r20_vector_rows.rst>`_
+     - 93befb6 (layout rebuilt identically by 3d2eb78 in a CI rehearsal)
+     - final; whole sign-off run: SIGNOFF PASS, 28 checks passed
+     - 216,440
+     - 29,471
+     - +2.0 (sign-off +4.0)
+     - 0
+     - +10.4 at FF (sign-off +10.0)
+     - 1,638 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router violations; routing, DRC deck (stock classes only) and LVS pass
