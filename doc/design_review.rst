@@ -91,14 +91,15 @@ are the ``+test=NAME`` entries of the top-level testbench.
      - signoff power and ir with those sources: 226 mW on the workload at TT, 2.4 W/mm2 (3.6 W/mm2
        with the specification's added macro power); drop at the bumps 43% and 57% on the M9 grid
        (runs r13, r14), 4.13% and 3.54% on the first M7 to M9 mesh (run r16), 2.34% and 2.91%
-       with M7 straps over the macros (run r17), 2.34% and 2.91% in the whole run r19 (SIGNOFF
-       PASS)
+       with M7 straps over the macros (run r17), 2.34% and 2.91% in the whole run r19 and 2.40%
+       and 2.62% in the whole run r20 (both SIGNOFF PASS)
    * - R11
      - About 4,100 timed macro inputs and the scan flops need 18,000 to 26,000 hold buffers.
      - medium
      - Counted in the budgets; write masks tied; macro clock pins hung on the register tree.
      - hold-buffer count and fast-corner hold slack: 11,206 hold buffers and +9.5 ps of hold in
-       sign-off (run r16); 9,520 and +10.4 ps in the whole run r19
+       sign-off (run r16); 9,520 and +10.4 ps in the whole run r19; 10,481 and +10.0 ps in the
+       whole run r20
    * - S1
      - A late ciphertext or mask word leaves its slot empty while the rotation still uses up its
        GGSW, so the ciphertext later pairs a mask value with the wrong key.

@@ -91,11 +91,11 @@ every strap. The bumps form a 50 um grid over the die, VDD and VSS alternating a
 from row to row, with the first bump 25 um from the block's south-west corner; each bump is a
 16 um pad whose footprint lands on the M9 straps of its net beneath it.
 
-On the testbench's sustained workload at the typical corner, the block takes about 226 mW by its
-instances' Liberty views (64 mW of it in the macros), 2.4 W/mm2 over the die of 0.0945 mm2; with
-the power that the specification adds to each macro the drop analysis counts 338 mW
+On the testbench's sustained workload at the typical corner, the block takes about 224 mW by its
+instances' Liberty views (64 mW of it in the macros), 2.4 W/mm2 over the die of 0.0937 mm2; with
+the power that the specification adds to each macro the drop analysis counts 336 mW
 (3.6 W/mm2). The macros' figures are estimates, because their views are typical only. With the
-grid described in the specification, sign-off reads 2.34% of drop on VDD and 2.91% on VSS at the
-bumps (runs r17 and r19), against 3%. VSS is worst in the block's south-east corner, about 80 um from the
+grid described in the specification, sign-off reads 2.40% of drop on VDD and 2.62% on VSS at the
+bumps (run r20), against 3%. VSS is worst in the block's south-east corner, about 80 um from the
 nearest VSS bumps, since the bumps nearest the four corners are all VDD; a top level that moves
 bumps should not take VSS further from that corner.

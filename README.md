@@ -8,7 +8,7 @@ flow library that the other blocks of the die will use. The die carries 32 copie
 
 ![pbs_core after routing and fill](doc/images/pbs_core_routed.png)
 
-*pbs_core after routing and fill, run r19 (`runs/r19_whole_signoff.rst`), commit dbf0a7b: two
+*pbs_core after routing and fill, run r20 (`runs/r20_vector_rows.rst`), commit 93befb6: two
 rows of accumulator banks at the west ends of the north and south edges, the key banks along the
 north edge, the FFT-domain accumulators at the east, the delay lines in the middle, the digit
 buffers and tables on the south edge. Every macro stands upright with its pins facing a shared
@@ -16,45 +16,49 @@ channel. The supply wires are not drawn.*
 
 ## Status
 
-The layout is **signed off**. The whole sign-off run r19 (`signoff run signoff/pbs_core.toml
--j 6 --record`, 4 h 4 min) on the layout of commit dbf0a7b, in both modes at SS, TT and FF,
+The layout is **signed off**. The whole sign-off run r20 (`signoff run signoff/pbs_core.toml
+-j 6 --record`, 3 h 32 min) on the layout of commit 93befb6, in both modes at SS, TT and FF,
 ended **SIGNOFF PASS** with all 28 checks passed: lock, size, design, structure, bench, grid,
 placement, coverage, equivalence, crossings, RTL, LVS, gate-level simulation, power, macros,
 electrical, parasitics, IR drop, slack, corners, mutants, DRC (193 windows, only the classes that
 stock blocks break), the SDC audit (exceptions, constrained, clocks, sdc), routing and goals. Its
-figures are in `runs/signoff.csv`.
+figures are in `runs/signoff.csv`. That commit forms the transform's partial-product rows from
+whole vectors instead of bit by bit, which takes the bench from 54 s to about 11 s.
 
-The head builds the same final DEF byte for byte (a CI rehearsal of 442ce93 from an empty build
-folder, at the flow's default of six threads). After the run, the bench and the cases changed:
-`rot` carries a crafted product that catches mutant survivor 14, and the bench's start-up writes
-`STEPS` and `CTRL` at speed. These passed CI's sign-off steps (lock, design, bench, coverage,
-mutants) and the CI rehearsal, not a whole run. `signoff/pending` lists what stays open as the
-project's own items, which the command does not judge: the cell count, three mutant survivors
-(answered by the project's own proofs, two of them under stated assumptions), the bench's time, and an interface timing
-that the description leaves unstated. VSS drop keeps only 0.09 points of margin.
+The head builds the same final DEF byte for byte (a CI rehearsal of 3d2eb78 from an empty build
+folder and an empty HOME, at the flow's default of six threads, passed in 3,044 s). After the
+run, the interface description came to state when a written `STEPS` or `CTRL` is in force and
+when `ENABLE` acts, the `single` bench run gained checks of both from the ports, and `make
+toggle-coverage` was added. The bench's changes passed sign-off's function steps (lock, design,
+bench, coverage, mutants) on 3a09671, not a whole run. The `ENABLE` check cannot see both of its
+slot starts late by the same amount, since no document bounds the time from a slot start to a
+port event. `signoff/pending` lists what stays open as the project's own items, which the command does
+not judge: the cell count, three mutant survivors (answered by the project's own proofs, two of
+them under stated assumptions) and one path of the flow's delay correlation just beyond 5%.
+VSS drop keeps 0.38 points of margin (0.09 on the layout of run r19).
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
-| cycles per external product | 1,536 | 1,536 | bench `workload`, sign-off r19, dbf0a7b | met |
-| step latency | under 4,000 cycles | 3,372 | bench `workload`, r19, dbf0a7b | met |
-| setup at SS, 5% OCV, 22 ps uncertainty | 740.7 ps, both modes | +11.2 ps WNS in sign-off | r19, dbf0a7b | met |
-| hold at SS and FF, 8 ps uncertainty | no violation | +10.4 ps WNS in sign-off (FF, a scan path) | r19, dbf0a7b | met |
-| slew, capacitance, fanout | Liberty limits | none over in sign-off | r19, dbf0a7b | met |
-| router violations, DRC, LVS | none | 0 router violations; routing (0 opens, shorts or rule violations), DRC deck (stock classes only) and LVS pass in sign-off | r19, dbf0a7b | met |
-| static IR drop | at most 3% per rail, fed at the bumps | 2.34% VDD (a delay line's register file), 2.91% VSS (south-east clock leaves) | r19, dbf0a7b | met, VSS by 0.09 points |
-| power, density | stated | 338 mW on the bench's workload at TT with the specification's added macro power (176 mW in the macros), about 226 mW by the instances' Liberty views alone; 3.6 W/mm2, 2.4 W/mm2 without the added power | r19, dbf0a7b | stated |
-| hold buffers (review R11) | counted | 9,520 with hold +10.4 ps in sign-off | r19, dbf0a7b | stated |
-| cells | about 85,000 (170,000 planned in the limits) | 193,536 synthesized besides the macros, 217,840 routed; 137,712 at one lane | r06; r19, dbf0a7b | open |
-| SLVT share | at most 25% of cells | 18.2% | r19, dbf0a7b | met |
-| utilization at the floorplan | 62% | 62.0% (25,139 um2 of synthesized cells, 30,123 um2 of macros) | r19, dbf0a7b | met |
-| outline | 1.4:1, east-west | die 363.64 x 259.74 um (94,451 um2), core 355.00 x 251.10 um (89,139 um2) | r19, dbf0a7b | met |
-| per-layer R and C against OpenRCX, M2 to M7 | within 5% | every layer within 0.3% (M7 C 0.1787 extracted, 0.1781 set up) | `check-rc`, r19, dbf0a7b | met |
-| global-route delay of the 200 worst paths | within 5% of extracted | mean -0.2%, -2.4% to +3.0%, none beyond 5% | `check-correlation`, r19, dbf0a7b | met |
-| stage margins, placement to detailed route | within 20 ps on average | -3.0, -5.8, -4.5, -0.6 ps | `check-margins`, r19, dbf0a7b | met |
-| clock skew and insertion | reported | `core_clk` 30.7 ps skew at SS, 334 to 365 ps, macro clock pins 340 to 360 ps; no untimed sink | `clock-skew`, r19, dbf0a7b | reported |
-| scan shift through every chain | all 16 chains | 16 pass | `scan-shift`, r19, dbf0a7b | met |
-| equivalence of the final netlist | proved | proved through the synthesized netlist in two proofs (119 s and 183 s); sign-off equivalence passes | `equiv`, r19, dbf0a7b | met |
-| testbench, coverage, mutants | pass, 90% lines and branches, bars | pass (11 runs, 54 s on a loaded machine), lines 99.78%, branches 99.13%, mutants 29 of 30 and 18 of 20; survivors 22, 91 and 94 answered by `make formal` (91 proved; 22 and 94 proved at their units under stated assumptions) | r19; CI rehearsal of 442ce93 | met, bench time open |
+| cycles per external product | 1,536 | 1,536 | bench `workload`, sign-off r20, 93befb6 | met |
+| step latency | under 4,000 cycles | 3,372 | bench `workload`, r20, 93befb6 | met |
+| setup at SS, 5% OCV, 22 ps uncertainty | 740.7 ps, both modes | +4.0 ps WNS in sign-off | r20, 93befb6 | met |
+| hold at SS and FF, 8 ps uncertainty | no violation | +10.0 ps WNS in sign-off (FF, a scan path) | r20, 93befb6 | met |
+| slew, capacitance, fanout | Liberty limits | none over in sign-off | r20, 93befb6 | met |
+| router violations, DRC, LVS | none | 0 router violations; routing (0 opens, shorts or rule violations), DRC deck (stock classes only) and LVS pass in sign-off | r20, 93befb6 | met |
+| static IR drop | at most 3% per rail, fed at the bumps | 2.40% VDD (a delay line's register file), 2.62% VSS (south-east clock leaves) | r20, 93befb6 | met |
+| power, density | stated | 336 mW on the bench's workload at TT with the specification's added macro power (176 mW in the macros), about 224 mW by the instances' Liberty views alone; 3.6 W/mm2, 2.4 W/mm2 without the added power | r20, 93befb6 | stated |
+| hold buffers (review R11) | counted | 10,481 with hold +10.0 ps in sign-off | r20, 93befb6 | stated |
+| cells | about 85,000 (170,000 planned in the limits) | 188,524 synthesized besides the macros, 216,440 routed; 137,712 at one lane (run r06, before the vector form) | r06; r20, 93befb6 | open |
+| SLVT share | at most 25% of cells | 20.0% | r20, 93befb6 | met |
+| utilization at the floorplan | 62% | 61.96% (24,634 um2 of synthesized cells, 30,123 um2 of macros) | r20, 93befb6 | met |
+| outline | 1.4:1, east-west | die 362.12 x 258.66 um (93,667 um2), core 353.48 x 250.02 um (88,378 um2) | r20, 93befb6 | met |
+| per-layer R and C against OpenRCX, M2 to M7 | within 5% | every layer within 1.2% (M5 C 0.1616 extracted, 0.1597 set up) | `check-rc`, r20, 93befb6 | met |
+| global-route delay of the 200 worst paths | within 5% of extracted | mean -0.3%, -4.1% to +5.0%; 1 path beyond 5% (`key_valid` to a key word register, +5.01%) | `check-correlation`, r20, 93befb6 | missed by one path |
+| stage margins, placement to detailed route | within 20 ps on average | -9.0, +0.3, -5.1, -4.1 ps | `check-margins`, r20, 93befb6 | met |
+| clock skew and insertion | reported | `core_clk` 31.8 ps skew at SS, 325 to 357 ps, macro clock pins 325 to 356 ps; no untimed sink | `clock-skew`, r20, 93befb6 | reported |
+| scan shift through every chain | all 16 chains | 16 pass | `scan-shift`, r20, 93befb6 | met |
+| equivalence of the final netlist | proved | proved through the synthesized netlist in two proofs (135 s and 181 s); sign-off equivalence passes | `equiv`, r20, 93befb6 | met |
+| testbench, coverage, mutants | pass in under 40 s, 90% lines and branches, bars | pass (11 runs, about 11 s), lines 99.78%, branches 99.12%, mutants 29 of 30 and 18 of 20; survivors 22, 91 and 94 answered by `make formal` (91 proved; 22 and 94 proved at their units under stated assumptions) | r20; CI rehearsal of 3d2eb78 | met |
 
 Toggle coverage of the RTL over the eleven bench runs is 68.94% of 227,692 points (`make
 toggle-coverage` on 93befb6; `tb/README.rst` lists the lowest modules and their causes). The
@@ -71,7 +75,8 @@ key alone gives an error of 0.22 of the torus (rms) per product, so a bootstrapp
 not decrypt, and the 32-bit FFT-domain accumulators limit the datapath itself to about 2^-10 rms.
 
 `LANES` = 1 is built and passes the bench at 3,072 cycles a product (run r06). It synthesizes to
-137,712 cells, nearer the planned 85,000 than the 193,536 of two lanes, but misses the
+137,712 cells with the rows' earlier form, nearer the planned 85,000 than the 193,536 of two
+lanes then (188,524 now), but misses the
 specification's 1,536 cycles a product, so `LANES` = 2 stays the built value. One lane has not
 been placed or routed, and CI builds only two lanes.
 
@@ -98,7 +103,7 @@ IR feed points against the final straps, the four-state reset check, the own pro
 routing checks, delay, R and C, and stage-margin correlation, the flow's gate, equivalence, a scan
 shift simulation through every chain, clock insertion and skew at every sink, and the power and
 hold-buffer report. It runs outside CI. At six parallel sign-off jobs the sign-off command alone
-took 2 hours 12 minutes on this block (run r16), and 4 hours 4 minutes beside other work (run r19); its own process holds about 14 GB, and two
+took 2 hours 12 minutes on this block (run r16), and 4 hours 4 minutes and 3 hours 32 minutes beside other work (runs r19 and r20); its own process holds about 14 GB, and two
 parallel jobs took over four hours. `make ir-estimate` is the flow's own estimate of the drop at
 the bumps (uniform power by cell area, the macros at their figures), for choosing a grid; it is
 no sign-off figure.
