@@ -192,7 +192,7 @@ LAYOUT_TECH = $(call kit_setting,layout_tech)
 KIT_DIR = $(call kit_setting,kit_dir)
 VIEW_CORNERS := slow fast typical
 VIEW_MODES := func shift
-views: $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_func.sdc
+views: $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_func_slow.sdc
 
 $(STAGE_DIR)/.views.sum: $(STAGE_DIR)/6_final.gds FORCE
 	$(call checksums,$(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.gds $(INIT_FILES) $(SDC_SHIFT) flow/lib/views.tcl \
@@ -216,27 +216,34 @@ $(VIEW_DIR)/$(DESIGN).lef: $(STAGE_DIR)/.views.sum
 	--tech-lef $(TECH_LEF) --out $(VIEW_DIR)/$(DESIGN).lef
 	@ls $(VIEW_DIR)
 
-# Each mode's constraints are written from a session with every corner loaded, with the port
-# budgets resolved on the extracted layout. OpenROAD's timer writes them because the layout
-# tool's timer passes the clock through a gate whose test enable is held at 1. In mode shift it
-# took a reference pin behind such a gate, which OpenSTA leaves unclocked, and the ports of that
-# mode went untimed in a plain session. The sessions run one after the other, since the
-# functional one takes about 7.5 GB.
+# Each mode's constraints are written for each corner from a session that loads that corner
+# alone, as sign-off times each corner alone, with the port budgets resolved on the extracted
+# layout. OpenROAD's timer writes them because the layout tool's timer passes the clock through a
+# gate whose test enable is held at 1. In mode shift it took a reference pin behind such a gate,
+# which OpenSTA leaves unclocked, and the ports of that mode went untimed in a plain session. The
+# three corners of a mode run side by side and the modes one after the other.
 $(STAGE_DIR)/.view_constraints.sum: $(STAGE_DIR)/6_final.def FORCE
 	$(call checksums,$< $(STAGE_DIR)/6_final.spef $(INIT_FILES) $(SDC_SHIFT) flow/lib/view_constraints.tcl,$(VIEW_CORNERS))
 
-$(VIEW_DIR)/$(DESIGN)_func.sdc: $(STAGE_DIR)/.view_constraints.sum
+$(VIEW_DIR)/$(DESIGN)_func_slow.sdc: $(STAGE_DIR)/.view_constraints.sum
 	@mkdir -p $(VIEW_DIR)
 	for mode in $(VIEW_MODES); do \
-	  $(STAGE_ENV) CORNERS="$(VIEW_CORNERS)" MODE=$$mode BLOCK_SDC=constraints/$(DESIGN)_$$mode.sdc \
-	  /usr/bin/time -a -o $(STAGE_DIR)/run_times.log -f "views_$$mode %e s %M kB" \
-	    $(OPENROAD) -threads 1 -no_splash -exit flow/lib/view_constraints.tcl > $(STAGE_DIR)/views_$$mode.log 2>&1 || exit 1; \
+	  pids=""; \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(STAGE_ENV) CORNERS=$$corner MODE=$$mode BLOCK_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	    /usr/bin/time -a -o $(STAGE_DIR)/run_times.log -f "views_$${mode}_$$corner %e s %M kB" \
+	      $(OPENROAD) -threads 1 -no_splash -exit flow/lib/view_constraints.tcl > $(STAGE_DIR)/views_$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; [ $$status = 0 ] || exit 1; \
 	done
 
-# each mode's view constraints read alone in a plain timer session on the final netlist
-check-view-constraints: $(VIEW_DIR)/$(DESIGN)_func.sdc
+# each mode's view constraints at each corner read alone in a plain timer session on the final
+# netlist
+check-view-constraints: $(VIEW_DIR)/$(DESIGN)_func_slow.sdc
 	$(PYTHON) scripts/check_view_sdc.py --views $(VIEW_DIR) --design $(DESIGN) --netlist $(STAGE_DIR)/6_final.v \
-	--spef $(STAGE_DIR)/6_final.spef --kit $(TECH_DIR)/kit.tcl --modes $(VIEW_MODES) --out $(BUILD)/own_checks/view_constraints
+	--spef $(STAGE_DIR)/6_final.spef --kit $(TECH_DIR)/kit.tcl --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	--jobs 3 --out $(BUILD)/own_checks/view_constraints
 
 # The top level's reserved M7 tracks over a copy of the block, in R0 and mirrored, against the
 # block's M7 metal in the final DEF and GDS and in the abstract, and the edge pins against the

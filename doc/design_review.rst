@@ -237,11 +237,12 @@ are the ``+test=NAME`` entries of the top-level testbench.
        port budgets at the mean clock arrival, so they could not be read where chip integration
        works.
      - medium
-     - A view SDC for each mode is written by the timer after the block's SDC has been read on the
-       final layout, with every budget resolved to a reference pin. The block's own SDCs stay as
-       they are.
-     - ``make check-view-constraints``: each view SDC read alone in a plain timer session, with no
-       warning or error, and the worst slack of each port group within 2 ps of the block's SDC
+     - A view SDC for each mode and corner is written by the timer after the block's SDC has been
+       read on the final layout with that corner alone loaded, with every budget resolved to a
+       reference pin. The block's own SDCs stay as they are.
+     - ``make check-view-constraints``: each view SDC read alone in a plain timer session at its
+       corner, with no warning or error, and the worst slack of each port group within 2 ps of the
+       block's SDC; it failed on run r24's single SDC a mode (3.53 ps in mode ``func`` at SS)
    * - H3
      - Nothing held the three Liberty models to the block's own timing.
      - medium

@@ -42,7 +42,7 @@ of the block from the files below and never names the block itself.
      - synthesis and every layout stage
    * - ``constraints/DESIGN_shift.sdc``
      - the scan shift mode
-     - the flow's gate, clock skew, sign-off; copied to the views
+     - the flow's gate, clock skew, sign-off; written to the views with its budgets resolved
    * - ``flow/DESIGN/setup.tcl``
      - the block's settings (next table)
      - every layout stage, after the library's settings
@@ -181,10 +181,11 @@ ports are kept unchanged by every later repair.
      - ``5_eco.def``
      - ``6_final.def``, ``6_final.v``, ``6_final.spef`` and ``6_final.gds``, with fill
    * - ``views``
-     - ``views.tcl``
-     - ``6_final.def`` and ``6_final.spef``
-     - abstract, timing model of each corner, and copies of the GDS, netlist, parasitics and
-       constraints in ``views/``
+     - ``views.tcl``, ``view_constraints.tcl``, ``abstract_tracks.py``
+     - ``6_final.def``, ``6_final.spef`` and ``6_final.gds``
+     - abstract, timing model of each corner, constraints of each mode at each corner with the
+       port budgets resolved, and copies of the GDS, netlist and parasitics in ``views/``; every
+       timing view is written in a session that loads its corner alone
 
 The placement report, the clock tree, the global route, the ECO and the final stage each write a
 summary of cells, area, SLVT share and slack, with the setup slack less the stage's margin. The stages from detailed placement to detailed routing keep the slack of their 200

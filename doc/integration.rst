@@ -279,43 +279,24 @@ r24), above the flow's hold margin of 10 ps. On this kit, hold inside a block ca
 than in the block alone, so the margin is what the top may lose there before a hold buffer is
 needed.
 
-The view constraints (``pbs_core_func.sdc`` and ``pbs_core_shift.sdc`` among the views) are the
-block's constraints as signed off, read on the extracted final layout with all three corners
-loaded and written back by OpenSTA. Each port budget there names one register clock pin as its
-reference (``-reference_pin``), the register nearest the mean clock arrival at all three corners,
-so the files read in any timer without the sign-off tools. They apply to the final netlist with
-its SPEF and propagated clocks. Sign-off takes the register nearest the mean at each corner
-alone, so the single reference can move a budget by a little. ``make check-view-constraints``
-reads each file in a plain OpenSTA session on the final netlist at the slow and the fast corner,
-where it must raise no warning or error and give the worst setup and hold slack of each port
-group within 2 ps of the block's own constraints.
+The view constraints (``pbs_core_MODE_CORNER.sdc`` among the views, for modes ``func`` and
+``shift`` at corners ``slow``, ``fast`` and ``typical``) are the block's constraints as signed off,
+read on the extracted final layout with that one corner loaded and written back by OpenSTA. Each
+port budget there names one register clock pin as its reference (``-reference_pin``): the
+register nearest the mean clock arrival at that corner, the one that sign-off takes when it times
+the corner. The files therefore read in any timer without the sign-off tools. They apply to the
+final netlist with its SPEF and propagated clocks, each with the libraries of its own corner.
+``make check-view-constraints`` reads each file in a plain OpenSTA session on the final netlist at
+its corner, where it must raise no warning or error and give the worst setup and hold slack of
+each port group within 2 ps of the block's own constraints.
 
-Both files read without a message on runs r23 and r24. The worst slacks differ by at most these
-amounts, in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode
-     - r23, slow
-     - r23, fast
-     - r24, slow
-     - r24, fast
-   * - ``func``
-     - 0.49
-     - 1.13
-     - 3.53
-     - 2.48
-   * - ``shift``
-     - 0.98
-     - 1.14
-     - 0.28
-     - 0.52
-
-On run r24 the check misses in mode ``func``: the one reference register's arrival lies about
-3.5 ps from the mean at SS, so every ``core_clk`` budget moves by that much against the block's
-own constraints. The item is open in the pending list. Until it is closed, the top should read
-the ``func`` view SDC's port budgets as up to 3.5 ps off in either direction.
+Up to run r24 one file a mode served all three corners, with the register nearest the mean at all
+three as its reference. On run r24 that register lay about 3.5 ps from the mean at SS, and the
+check missed in mode ``func`` by 3.53 ps at SS and 2.48 ps at FF. With one file a mode and
+corner, the same layout's ``func`` files agree within 1.60 ps at SS and 0.07 ps at FF. The
+residual at SS comes from the macros' clock pins: the plain session counts them into the mean
+clock arrival, while the OpenROAD session that writes the files, like sign-off's own timing,
+leaves them out. The release run's figures are in its record.
 
 Timing models
 =============
@@ -462,8 +443,9 @@ are also committed in ``views/``, and sign-off holds them equal to the views jus
    * - netlist and parasitics
      - ``pbs_core.v``, ``pbs_core.spef``
      - no
-   * - constraints, modes ``func`` and ``shift``
-     - ``pbs_core_func.sdc``, ``pbs_core_shift.sdc``
+   * - constraints, modes ``func`` and ``shift``, SS, FF and TT
+     - ``pbs_core_func_slow.sdc``, ``pbs_core_func_fast.sdc``, ``pbs_core_func_typical.sdc``,
+       ``pbs_core_shift_slow.sdc``, ``pbs_core_shift_fast.sdc``, ``pbs_core_shift_typical.sdc``
      - yes
 
 The macros have typical views only. The power and drop figures above therefore rest on estimates

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""The hand-off constraints read alone: each mode's view SDC in a plain timer session on the final netlist,
-with the same worst slacks by port group as the block's own SDC."""
+"""The hand-off constraints read alone: each mode's view SDC of each corner in a plain timer session on the final
+netlist at that corner, with the same worst slacks by port group as the block's own SDC."""
 
 import argparse
 import os
@@ -27,7 +27,8 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--kit", required=True, help="kit.tcl of the technology set-up")
     parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--corners", nargs="+", default=["slow", "fast"], help="one plain session each")
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast", "typical"],
+                        help="one view SDC and one plain session each")
     parser.add_argument("--tolerance", type=float, default=2.0, help="ps between the slacks of the two SDCs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--constraints", default="constraints", help="folder of the block's own SDCs")
@@ -43,21 +44,21 @@ def main():
 
     pending = []
     for mode in args.modes:
-        sdc = os.path.join(args.views, f"{args.design}_{mode}.sdc")
-        if not os.path.exists(sdc):
-            misses.append(f"{mode}: {sdc} missing")
-            continue
-        text = open(sdc).read()
-        for word in HELPER_WORDS:
-            if re.search(rf"\b{word}\b", text):
-                misses.append(f"{mode}: the view SDC still uses '{word}'")
-        if "-reference_pin" not in text:
-            misses.append(f"{mode}: no port budget has a reference pin")
         for corner in args.corners:
+            sdc = os.path.join(args.views, f"{args.design}_{mode}_{corner}.sdc")
+            if not os.path.exists(sdc):
+                misses.append(f"{mode} {corner}: {sdc} missing")
+                continue
+            text = open(sdc).read()
+            for word in HELPER_WORDS:
+                if re.search(rf"\b{word}\b", text):
+                    misses.append(f"{mode} {corner}: the view SDC still uses '{word}'")
+            if "-reference_pin" not in text:
+                misses.append(f"{mode} {corner}: no port budget has a reference pin")
             pending.append((mode, corner, "view", sdc))
             pending.append((mode, corner, "block", os.path.join(args.constraints, f"{args.design}_{mode}.sdc")))
 
-    # each mode read twice, from the view SDC and from the block's own, at most args.jobs at a time
+    # each mode and corner read twice, from the view SDC and from the block's own, at most args.jobs at a time
     running = []
     finished = []
     while pending or running:

@@ -96,9 +96,25 @@ committed = "views/pbs_core_typical.lib"
 built = "build/flow/pbs_core/views/pbs_core_typical.lib"
 
 [[rebuilt]]
-committed = "views/pbs_core_func.sdc"
-built = "build/flow/pbs_core/views/pbs_core_func.sdc"
+committed = "views/pbs_core_func_slow.sdc"
+built = "build/flow/pbs_core/views/pbs_core_func_slow.sdc"
 
 [[rebuilt]]
-committed = "views/pbs_core_shift.sdc"
-built = "build/flow/pbs_core/views/pbs_core_shift.sdc"
+committed = "views/pbs_core_func_fast.sdc"
+built = "build/flow/pbs_core/views/pbs_core_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/pbs_core_func_typical.sdc"
+built = "build/flow/pbs_core/views/pbs_core_func_typical.sdc"
+
+[[rebuilt]]
+committed = "views/pbs_core_shift_slow.sdc"
+built = "build/flow/pbs_core/views/pbs_core_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/pbs_core_shift_fast.sdc"
+built = "build/flow/pbs_core/views/pbs_core_shift_fast.sdc"
+
+[[rebuilt]]
+committed = "views/pbs_core_shift_typical.sdc"
+built = "build/flow/pbs_core/views/pbs_core_shift_typical.sdc"
