@@ -71,7 +71,10 @@ if missing:
     print(f"gds_merge: no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
     sys.exit(1)
 
-layout.write(out)
+# without timestamps, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"gds_merge: {merged} cells from {len(libraries)} libraries, top cell {top.name}, written to {out}")
 if empty:
     print(f"gds_merge: macros without a layout, left empty: {', '.join(sorted(empty))}")
