@@ -243,7 +243,7 @@ $(VIEW_DIR)/$(DESIGN)_func_slow.sdc: $(STAGE_DIR)/.view_constraints.sum
 check-view-constraints: $(VIEW_DIR)/$(DESIGN)_func_slow.sdc
 	$(PYTHON) scripts/check_view_sdc.py --views $(VIEW_DIR) --design $(DESIGN) --netlist $(STAGE_DIR)/6_final.v \
 	--spef $(STAGE_DIR)/6_final.spef --kit $(TECH_DIR)/kit.tcl --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
-	--jobs 3 --out $(BUILD)/own_checks/view_constraints
+	--jobs 2 --out $(BUILD)/own_checks/view_constraints
 
 # The top level's reserved M7 tracks over a copy of the block, in R0 and mirrored, against the
 # block's M7 metal in the final DEF and GDS and in the abstract, and the edge pins against the
