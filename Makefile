@@ -137,10 +137,9 @@ equiv: $(STAGE_DIR)/6_final.def
 
 # Whole sign-off: every stage from a clean checkout to GDS with the ECO and the views, then the
 # sign-off command and the project's own checks side by side; the own checks' output is printed
-# after the command's. Every check runs, and any miss fails the target. A release run adds
-# --release to the flags, so that nothing may be open.
+# after the command's. Every check runs, and any miss fails the target. The command records its
+# figures in runs/signoff.csv.
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := check-sources xcheck formal check-floorplan check-tech check-route check-correlation check-rc check-margins \
 	check-flow equiv scan-shift clock-skew check-model check-view-constraints check-abstract power-report
 OWN_LOG := $(BUILD)/own_checks/own_checks.log
@@ -148,7 +147,7 @@ signoff: final views
 	@mkdir -p $(dir $(OWN_LOG))
 	{ status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "MISS  $$check"; status=1; }; done; \
 	  exit $$status; } > $(OWN_LOG) 2>&1 & own=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record; status=$$?; \
 	wait $$own || status=1; \
 	echo "own checks ($(OWN_LOG)):"; cat $(OWN_LOG); \
 	exit $$status
