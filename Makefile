@@ -137,11 +137,11 @@ equiv: $(STAGE_DIR)/6_final.def
 
 # Whole sign-off: every stage from a clean checkout to GDS with the ECO and the views, then the
 # sign-off command and the project's own checks side by side; the own checks' output is printed
-# after the command's. Every check runs, and any miss fails the target. The command records its
-# figures in runs/signoff.csv.
+# after the command's. The power report reads the command's report, so it runs last. Every check
+# runs, and any miss fails the target. The command records its figures in runs/signoff.csv.
 SIGNOFF_JOBS ?= $(THREADS)
 OWN_CHECKS := check-sources xcheck formal check-floorplan check-tech check-route check-correlation check-rc check-margins \
-	check-flow equiv scan-shift clock-skew check-model check-view-constraints check-abstract power-report
+	check-flow equiv scan-shift clock-skew check-model check-view-constraints check-abstract
 OWN_LOG := $(BUILD)/own_checks/own_checks.log
 signoff: final views
 	@mkdir -p $(dir $(OWN_LOG))
@@ -150,6 +150,7 @@ signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record; status=$$?; \
 	wait $$own || status=1; \
 	echo "own checks ($(OWN_LOG)):"; cat $(OWN_LOG); \
+	$(MAKE) --no-print-directory power-report || { echo "MISS  power-report"; status=1; }; \
 	exit $$status
 
 # what continuous integration runs, in order of cost
