@@ -261,3 +261,13 @@ Area is standard-cell area without macros.
      - +10.9 at FF
      - 1,910 gcell edges over the adjusted capacity
      - 0 router violations
+   * - `release run <r25_release.rst>`_
+     - 1458ac1 (built from an empty folder; layout equal to r24's)
+     - final and views; whole sign-off run: SIGNOFF PASS, 29 checks passed, every own check passed
+     - 224,551
+     - 29,897
+     - +3.3 (sign-off +10.9)
+     - 0
+     - +10.9 at FF (sign-off +10.4)
+     - 1,910 gcell edges over the adjusted capacity
+     - 0 router violations; routing, DRC deck (stock classes only) and LVS pass
