@@ -302,7 +302,9 @@ repeat exactly at a fixed thread count, and every recorded layout of ``pbs_core`
 At that count a build from an empty folder repeats the recorded layout. Three rehearsals of the
 continuous integration rebuilt the final DEF byte for byte (*M7 straps over the macros*, *RC table
 and a whole sign-off run*), the last also the synthesized and final netlists (*Transform rows in
-vector form and a whole sign-off run*). At two threads, synthesis and the stages through global
+vector form and a whole sign-off run*). The release build from an empty folder gave run r24's
+final DEF, netlist and SPEF byte for byte, and the GDS merge writes no timestamps, so the GDS
+repeats too (*Release run on the frozen layout*). At two threads, synthesis and the stages through global
 routing gave the same netlist, DEFs and route guides as that last build, while detailed routing,
 the ECO and the final stage have not been run at another count.
 
@@ -321,7 +323,10 @@ Own checks
 
 The checks below hold a layout to the requirements that the sign-off command does not measure.
 Each fails when it cannot read an input. ``make ci`` runs the floorplan, technology, routing and
-gate checks and the equivalence proof, and ``make signoff`` runs all of them.
+gate checks and the equivalence proof. ``make signoff`` runs all of them one after the other
+beside the sign-off command, and the power report after the command, since it reads the
+command's report. Note that ``make -n signoff`` runs that recipe, because make runs a line that
+calls ``$(MAKE)`` even with ``-n``.
 
 .. list-table::
    :header-rows: 1
@@ -378,6 +383,20 @@ gate checks and the equivalence proof, and ``make signoff`` runs all of them.
    * - ``clock-skew``
      - a clock sink reached from no clock port or left without an arrival at any corner and mode
      - every block
+   * - ``check-model``
+     - a timing model's setup, hold or clock to output more than 2 ps from the block's timing on
+       its final layout at any corner, its insertion more than 0.5 ps from the clock skew
+       report, an arc without a path or a path without an arc
+     - every block with views
+   * - ``check-view-constraints``
+     - a view SDC that still uses the sign-off helper or has no reference pin, a warning or error
+       when a plain timer reads it at its corner, or a port group's worst slack more than 2 ps
+       from the block's own SDC
+     - every block with views
+   * - ``check-abstract``
+     - block M7 metal (DEF, GDS or abstract) on a top-level M7 track widened by its spacing, or
+       reserved tracks that miss the top's, with the copy in R0 or MY on the placement grid
+     - every block of the die
    * - ``power-report``
      - power, IR or hold figures missing from the last whole sign-off run, or negative hold
        slack at FF

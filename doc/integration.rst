@@ -37,7 +37,7 @@ Footprint and placement
        whole core; the top's bumps land on the M9 straps
 
 The edge pins land on the kit's tracks of their layers as follows, with the copy on the grid
-(``make check-abstract``, run r24):
+(``make check-abstract``, release run r25):
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,7 @@ the M7 tracks is a multiple of the M5 pitch, so the top reaches them with an off
 Pins
 ====
 
-The pins sit on the edges below (``make pin-table`` on the final layout of run r24; the abstract
+The pins sit on the edges below (``make pin-table`` on the final layout of release run r25; the abstract
 gives every position).
 
 .. list-table::
@@ -155,7 +155,7 @@ Clocks and resets
        which must run during the reset
 
 The clock insertion delay from the clock pin, at the rising edge with the constraints' derates
-(``make clock-skew`` and ``make port-slack``, run r24), is given below in ps. The port registers
+(``make clock-skew`` and ``make port-slack``, release run r25), is given below in ps. The port registers
 are those that a port's worst path starts or ends at. The top balances its clock to the block's
 pin so that these arrivals meet its own.
 
@@ -220,7 +220,7 @@ Port budgets
 Each port is driven by the equivalent of a BUFx4_ASAP7_75t_R and loads 4 fF.
 
 Against these budgets the block keeps the following worst slack by interface in ps, over both
-modes (``make port-slack`` on the sign-off command's timing of run r24, SS and FF with 5% OCV and
+modes (``make port-slack`` on the sign-off command's timing of release run r25, SS and FF with 5% OCV and
 the specification's uncertainty). Every input reaches one flop or one clock-gate enable (review
 finding C1), so the input slack is what the top may spend on the port's wire. The outputs leave
 from the east port stage, whose registers and clock gate are fixed beside the ``out_`` pins.
@@ -274,8 +274,8 @@ from the east port stage, whose registers and clock gate are fixed beside the ``
 The reset inputs carry only a maximum-delay bound to their synchronizers, so no hold check
 applies to them.
 
-Inside the block the worst hold slack is +10.4 ps at FF in the sign-off command's timing (run
-r24), above the flow's hold margin of 10 ps. On this kit, hold inside a block can read 4 to 6 ps worse in flat timing at the top
+Inside the block the worst hold slack is +10.4 ps at FF in the sign-off command's timing (release
+run r25), above the flow's hold margin of 10 ps. On this kit, hold inside a block can read 4 to 6 ps worse in flat timing at the top
 than in the block alone, so the margin is what the top may lose there before a hold buffer is
 needed.
 
@@ -296,7 +296,8 @@ check missed in mode ``func`` by 3.53 ps at SS and 2.48 ps at FF. With one file 
 corner, the same layout's ``func`` files agree within 1.60 ps at SS and 0.07 ps at FF. The
 residual at SS comes from the macros' clock pins: the plain session counts them into the mean
 clock arrival, while the OpenROAD session that writes the files, like sign-off's own timing,
-leaves them out. The release run's figures are in its record.
+leaves them out. In the release run r25 the largest differences are 1.60 ps (SS), 0.07 ps (FF)
+and 0.62 ps (TT) in mode ``func``, and 0.00 ps in mode ``shift``.
 
 Timing models
 =============
@@ -316,8 +317,8 @@ the clock to output of every output with the top level's derate applied, and the
 delays. The model must agree within 2 ps. The same registers timed with the ports' driving cell
 and the derate must give the minimum, maximum and mean of the clock skew report within 0.5 ps.
 The check fails on any difference beyond these, on an arc without a path or a path without an
-arc, and on a line of a model or of a session's report that it cannot read. On run r24 the
-largest differences are these, in ps:
+arc, and on a line of a model or of a session's report that it cannot read. On the release run
+r25 the largest differences are these, in ps, the same as on run r24:
 
 .. list-table::
    :header-rows: 1
@@ -370,8 +371,8 @@ Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14 on ``c
 chain 15 on ``apb_pclk``. In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 10 ns. The kit's scan flip-flop has only an inverted output, so each chain inverts
 its data at every stage, and the pattern generator takes the parity below (``make scan-shift``,
-which shifts a walking one and a random pattern through every chain of the final netlist, run
-r24).
+which shifts a walking one and a random pattern through every chain of the final netlist,
+release run r25).
 
 .. list-table::
    :header-rows: 1
@@ -407,10 +408,10 @@ On the testbench's sustained workload at the typical corner, the block takes abo
 instances' Liberty views, 2.5 W/mm2 over the die of 0.0937 mm2. The drop analysis adds the
 specification's 4 mW for each 256x128 RAM and 2 mW for each other macro and counts 342 mW in
 all (3.7 W/mm2), of which 176 mW are in the macros, 23 mW in the clock trees, 73 mW in the
-registers and 70 mW in the other logic (sign-off power check, run r24). The macros' figures are
+registers and 70 mW in the other logic (sign-off power check, release run r25). The macros' figures are
 estimates, because their views are typical only.
 
-Fed at the bumps, the block's own drop is 2.41% on VDD and 2.72% on VSS (run r24), against the
+Fed at the bumps, the block's own drop is 2.41% on VDD and 2.72% on VSS (release run r25), against the
 specification's 3%. The 3% covers the block's grid from its M9 straps down, with the bumps as
 ideal sources, so the drop in the top's grid and the bumps comes on top of it. A top level that
 keeps the chip within a total budget must therefore hold its own share from the supply to the

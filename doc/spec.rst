@@ -584,7 +584,7 @@ The block's supply pins are its M9 straps. On the bench's workload at the typica
 block takes about 230 mW by its instances' Liberty views, 2.5 W/mm2 of die; the drop analysis
 adds the specification's 4 mW for each 256x128 RAM and 2 mW for each other macro, 342 mW in all
 (3.7 W/mm2). Fed at the bumps, the drop is 2.41% on VDD and 2.72% on VSS on the frozen outline
-(the sign-off command's IR check, run r24; 2.40% and 2.62% in the whole run r20). VSS has the
+(the sign-off command's IR check, release run r25; 2.40% and 2.62% in the whole run r20). VSS has the
 least margin:
 the bumps nearest the die's four corners are all VDD, and the south-east corner lies 38 um east
 of the last bump column and about 80 um from the nearest VSS bumps. The earlier grids read 43%
