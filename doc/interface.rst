@@ -186,7 +186,8 @@ core is in reset completes with ``apb_pslverr`` = 1.
      -
      - [0] ``BUSY`` (a ciphertext is loaded or a step is in flight); [7:4] one bit for each
        ciphertext held (loaded, in flight, finished or being sent); [9:8] one bit for each key half
-       that holds a complete GGSW; [31:16] batches finished, modulo 2^16
+       that holds a complete GGSW; [10] ``KEY_ERROR`` (release 1.1 on): 1 while ``KEY_ERRORS`` is
+       not 0; [31:16] batches finished, modulo 2^16
    * - 0x00C
      - ``ROTATION``
      - RO, core
@@ -207,7 +208,9 @@ core is in reset completes with ``apb_pslverr`` = 1.
      - ``PERF_CLEAR``
      - WO, core
      -
-     - writing 1 to [0] clears ``STEP_LATENCY_MAX`` and ``PRODUCT_CYCLES``
+     - writing 1 to [0] clears ``STEP_LATENCY_MAX`` and ``PRODUCT_CYCLES``; writing 1 to [1]
+       (release 1.1 on) clears ``KEY_ERRORS``. Both bits may be set in one write, and a write
+       of 0 to a bit leaves its counters as they are
    * - 0x020
      - ``TABLE_INDEX``
      - RW
@@ -229,12 +232,54 @@ core is in reset completes with ``apb_pslverr`` = 1.
      - RO
      - 0x7BC50002
      - [3:0] ``LANES``, [31:4] fixed
+   * - 0x038
+     - ``KEY_ERRORS`` (release 1.1 on)
+     - RO, core
+     - 0
+     - [15:0] key words dropped for want of a credit; [31:16] partly written key halves
+       abandoned (see *Key error counters*). Each field stops at 0xFFFF.
 
 A write to ``TABLE_IM`` while ``CTRL.ENABLE`` is 1 or ``STATUS.BUSY`` is 1 completes with
 ``apb_pslverr`` and writes nothing, since both tables are read in every slot. A ``TABLE_IM`` write
 that a core reset cuts also completes with ``apb_pslverr``; its entry may or may not have been
 written, and ``TABLE_INDEX`` moves only on a write that completes without error, so a retry
 writes the same entry again.
+
+Key error counters
+------------------
+
+``KEY_ERRORS`` counts, in the ``core_clk`` domain, the key words that the credit protocol does not
+allow and the key buffer halves that the core abandons, so that a credit-accounting fault in the
+key network can be seen at the core. Nothing else of the key port changes: the words are still
+dropped as *Credits* says.
+
+- [15:0] goes up by 1 for each word (``key_valid`` = 1) that arrives while ``key_sender_up`` is 1
+  and no credit is outstanding. These are the words that are dropped without a new credit; a
+  word that arrives while ``key_sender_up`` is 0 is not counted.
+- [31:16] goes up by 1 for each partly written half that is abandoned: a half is partly written
+  from the first word written into it until its last word (word 1,023 of its GGSW). It is
+  abandoned by a word with ``key_first`` = 1 that arrives against a credit, whatever its
+  ``key_index`` (a ``key_first`` with the index that the core needs restarts the half from word
+  0 and counts too), or by ``key_sender_up`` falling. A ``key_first`` or a fall of
+  ``key_sender_up`` while no half is partly written is not counted.
+
+Each field saturates at 0xFFFF. Both fields clear on a core reset and on a ``PERF_CLEAR`` write
+with [1] set; an APB reset leaves them as they are. A counted event and a clear reach the
+counters in the ``core_clk`` cycle in which they happen inside the core, and where both fall in
+one cycle the clear wins: that event is not counted. A read of ``KEY_ERRORS`` returns both
+fields as they stand in the ``core_clk`` cycle in which the core takes the read; an event in
+that cycle or later shows in the next read. ``STATUS.KEY_ERROR`` is taken in the same cycle as
+the rest of a ``STATUS`` read.
+
+Revisions
+---------
+
+Release 1.1 adds ``KEY_ERRORS``, ``PERF_CLEAR`` [1] and ``STATUS.KEY_ERROR``. ``ID`` reads
+0x7BC50002 in both releases, and every other register behaves as in release 1.0. Software tells
+the revisions apart by a read of 0x038: release 1.0 completes it with ``apb_pslverr`` = 1 (an
+address not listed), and release 1.1 completes it without error whenever the core is out of
+reset. On release 1.0 a ``PERF_CLEAR`` write with [1] set clears what [0] says and nothing more,
+and ``STATUS`` [10] reads 0.
 
 ``CTRL`` and ``STEPS`` are copied to the core together after each write to either, and both
 values come into force in the core on the same ``core_clk`` edge. The copy starts at the rising
@@ -273,13 +318,14 @@ Resets
    * - ``core_rst_n`` low
      - 8 cycles of ``core_clk``
      - empties the engine, the FIFOs, the credit state and the key buffer's contents as seen
-       (both halves empty), drops every loaded ciphertext, clears ``STATUS``, ``ROTATION`` and the
-       performance counters. The APB registers keep their values and are copied to the core again
+       (both halves empty), drops every loaded ciphertext, clears ``STATUS``, ``ROTATION``, the
+       performance counters and ``KEY_ERRORS``. The APB registers keep their values and are copied to the core again
        when the reset ends. The tables keep their contents.
    * - ``apb_presetn`` low
      - 4 cycles of ``apb_pclk``
      - restores the APB registers to their reset values without copying them to the core, so a
-       running batch goes on. An APB access in progress is dropped.
+       running batch goes on. An APB access in progress is dropped. ``KEY_ERRORS`` keeps its
+       value (see *Order where requests meet* for a ``PERF_CLEAR`` write that it cuts).
 
 Both resets take effect two cycles of their own clock after the pin falls and end two cycles after
 it rises: for a pin first sampled low at rising edge k, the domain is in reset from edge k + 2.
@@ -322,3 +368,17 @@ Order where requests meet
      - dropped
    * - credit return across a reset of either side
      - credits are not returned; both sides forget them and the core grants afresh
+   * - ``PERF_CLEAR`` [1] and a counted key error in the same ``core_clk`` cycle
+     - the clear wins; that event is not counted, and events from the next cycle on are
+   * - a counted key error while ``KEY_ERRORS`` or ``STATUS`` is being read
+     - the read returns the count of the cycle in which the core takes it; the event shows in the
+       next read
+   * - key errors during a core reset alone
+     - none is counted; both fields are 0 from the cycle in which the reset takes effect, and
+       count again from the first cycle after it ends. An access to ``KEY_ERRORS`` until the APB
+       side has seen the reset end completes with ``apb_pslverr`` = 1
+   * - key errors during an APB reset alone
+     - counted as usual; ``KEY_ERRORS`` keeps its value
+   * - ``PERF_CLEAR`` write cut by an APB reset
+     - as for a cut ``TABLE_IM`` write, the core may or may not have taken it: the counters that
+       its set bits name may or may not have been cleared, and nothing else changes
