@@ -21,13 +21,16 @@ BLOCK_DIR := flow/$(DESIGN)
 TECH_DIR := $(BUILD)/flow/tech
 STAGE_DIR := $(BUILD)/flow/$(DESIGN)
 SYNTH_DIR := $(BUILD)/synth/$(DESIGN)
+OWN_DIR := $(BUILD)/own_checks
 SDC_FUNC := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 
-design_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"]))')
+# the design's description: its RTL, clocks and resets
+DESIGN_JSON ?= design.json
+design_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))')
 RTL_FILES := $(call design_field,files)
 MACROS := $(call design_field,macros)
-RESET_PORTS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(r["port"] for r in [d["reset"]] + d.get("more_resets", [])))')
+RESET_PORTS := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(r["port"] for r in [d["reset"]] + d.get("more_resets", [])))')
 
 STAGE_ENV = TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) STAGE_DIR=$(STAGE_DIR) DESIGN=$(DESIGN)
 # wall time and peak memory of every stage, appended to one log
@@ -243,28 +246,30 @@ $(VIEW_DIR)/$(DESIGN)_func_slow.sdc: $(STAGE_DIR)/.view_constraints.sum
 check-view-constraints: $(VIEW_DIR)/$(DESIGN)_func_slow.sdc
 	$(PYTHON) scripts/check_view_sdc.py --views $(VIEW_DIR) --design $(DESIGN) --netlist $(STAGE_DIR)/6_final.v \
 	--spef $(STAGE_DIR)/6_final.spef --kit $(TECH_DIR)/kit.tcl --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
-	--jobs 2 --out $(BUILD)/own_checks/view_constraints
+	--jobs 2 --out $(OWN_DIR)/view_constraints
 
 # The top level's reserved M7 tracks over a copy of the block, in R0 and mirrored, against the
 # block's M7 metal in the final DEF and GDS and in the abstract, and the edge pins against the
-# kit's tracks. The top places its copies on a grid of 2.88 um.
+# kit's tracks, with the copies on the top level's placement grid of the block's settings.
+TOP_GRID := $(shell sed -n 's/^set top_placement_grid //p' $(BLOCK_DIR)/setup.tcl)
 check-abstract: $(VIEW_DIR)/$(DESIGN).lef
 	$(PYTHON) scripts/check_abstract.py --def $(STAGE_DIR)/6_final.def --lef $< --gds $(STAGE_DIR)/6_final.gds \
 	--lyt $(LAYOUT_TECH) --tech-json $(TECH_DIR)/tech.json --tech-lef $(TECH_LEF) \
-	--kit-tracks $(KIT_DIR)/openRoad/make_tracks.tcl --grid 2.88
+	--kit-tracks $(KIT_DIR)/openRoad/make_tracks.tcl --grid $(TOP_GRID)
 
 # own checks of the floorplan and the technology set-up
-CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 
+FLOORPLAN_DEF ?= $(STAGE_DIR)/1_floorplan.def
 check-floorplan: $(STAGE_DIR)/4_detail_place.def
-	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(STAGE_DIR)/1_floorplan.def \
+	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(FLOORPLAN_DEF) \
 	--tech $(TECH_DIR)/tech.json --lef-dir $(KIT_LEF_DIR) --settings $(BLOCK_DIR)/setup.tcl
 
 # the same checks on the routed layout: chains through the hold buffers, wires on their layers
 # and tracks, clock cells on the trees
 check-route: $(STAGE_DIR)/6_final.def
-	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(STAGE_DIR)/1_floorplan.def \
+	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(FLOORPLAN_DEF) \
 	--tech $(TECH_DIR)/tech.json --lef-dir $(KIT_LEF_DIR) --settings $(BLOCK_DIR)/setup.tcl
 	$(PYTHON) scripts/check_tech.py --tech-dir $(TECH_DIR) --lef-dir $(KIT_LEF_DIR) --clock-ports $(CLOCK_PORTS) --def $<
 
@@ -290,7 +295,6 @@ check-tech: $(STAGE_DIR)/4_detail_place.def
 	--netlist $(SYNTH_DIR)/$(DESIGN).v --def $<
 
 # scan shift through every chain of the final netlist, and clock insertion and skew at every sink
-OWN_DIR := $(BUILD)/own_checks
 .PHONY: scan-shift clock-skew check-model check-sources power-report ir-estimate port-slack pin-table
 
 scan-shift: $(OWN_DIR)/scan_shift.pass
@@ -343,8 +347,9 @@ ir-estimate: $(STAGE_DIR)/6_final.def
 	done
 
 # power, power density, IR drop and hold buffers of the last whole sign-off run
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
 power-report: $(STAGE_DIR)/6_final.def
-	$(PYTHON) scripts/power_report.py --report $(BUILD)/signoff/$(DESIGN)/report.json --def $<
+	$(PYTHON) scripts/power_report.py --report $(SIGNOFF_REPORT) --def $<
 
 # cells, registers and area of the synthesized netlist by unit, and the transform by sub-unit
 unit-size: $(SYNTH_DIR)/$(DESIGN).v

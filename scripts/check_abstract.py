@@ -279,7 +279,7 @@ def main():
     parser.add_argument("--tech-json", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--kit-tracks", required=True, help="the kit's make_tracks file, the top level's tracks")
-    parser.add_argument("--grid", type=float, default=2.88, help="placement grid of the copies at the top level, um")
+    parser.add_argument("--grid", type=float, required=True, help="placement grid of the copies at the top level, um")
     parser.add_argument("--orientations", nargs="+", default=["R0", "MY"])
     parser.add_argument("--pin-layers", nargs="+", default=["M4", "M5"])
     parser.add_argument("--examples", type=int, default=3)

@@ -3,6 +3,7 @@ set sdc_func constraints/pbs_core_func.sdc
 set sdc_shift constraints/pbs_core_shift.sdc
 
 # floorplan: the frozen outline, on the top level's placement grid in R0 and MY
+set top_placement_grid 2.88
 set die_size {362.208 258.66}
 set core_margin 4.32
 set macro_halo 2.0
