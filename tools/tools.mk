@@ -45,3 +45,7 @@ define equiv_check
 	done; \
 	exit $$status
 endef
+
+# the equivalence checker's rounds that sort a functional ECO's changed endpoints
+ECO_PROVE_SCRIPT = tools/eco_prove.py
+ECO_PROVE = $(PYTHON) $(ECO_PROVE_SCRIPT) --threads 4
