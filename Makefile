@@ -9,11 +9,17 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 DESIGN := $(TOP)
 LANES ?= 2
 SYNTH_PARAMETERS = LANES=$(LANES)
+DESIGN_JSON ?= design.json
 
-.PHONY: help model-test cases bench toggle-coverage toggle-report xcheck formal signoff-function early check-flow equiv signoff ci clean
+# Release 1.1 is release 1.0's layout with ECO 1 (eco/eco1/README.rst).
+ECO ?= eco1
+ECO_CONFIG := signoff/$(TOP)_$(ECO).toml
+
+.PHONY: help model-test cases bench toggle-coverage toggle-report xcheck formal signoff-function early check-flow equiv signoff signoff-1.0 eco1 eco-signoff-function ci clean
 
 help:
-	@echo "targets: model-test cases bench toggle-coverage formal synth floorplan place cts route final views early check-flow equiv scan-shift clock-skew check-model check-view-constraints check-abstract check-rc check-margins signoff ci"
+	@echo "targets: model-test cases bench toggle-coverage formal synth floorplan place cts route final views early check-flow equiv scan-shift clock-skew check-model check-view-constraints check-abstract check-rc check-margins signoff-1.0"
+	@echo "ECO 1 (release 1.1): eco1 (the ECO through its GDS), eco-TARGET (a flow target in the ECO's folder, as eco-views), eco-signoff-function, signoff (release 1.1), ci"
 
 # reference model and generated cases
 model-test:
@@ -36,7 +42,7 @@ toggle-coverage:
 	rm -rf $(TOGGLE_DIR)
 	@mkdir -p $(TOGGLE_DIR)/runs
 	$(PYTHON) scripts/toggle_constants.py --work $(TOGGLE_DIR)/constants --out $(TOGGLE_DIR)/constants.txt
-	$(PYTHON) -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	$(PYTHON) -c 'import json, sys; runs = json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]; \
 	  other = [run for run in runs if not run.startswith("+test=") or " " in run]; \
 	  other and sys.exit(f"bench runs that tb/run.sh cannot run by name: {other}"); \
 	  print("\n".join(run[len("+test="):] for run in runs))' > $(TOGGLE_DIR)/runs.txt
@@ -93,13 +99,13 @@ formal:
 # four-state simulation: no control output unknown after reset
 xcheck: $(BUILD)/xcheck/xcheck.log
 
-$(BUILD)/xcheck/files.f: design.json
+$(BUILD)/xcheck/files.f: $(DESIGN_JSON)
 	@mkdir -p $(@D)
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))' > $@
 	ls tb/models/*.v tb/models/*.sv >> $@
 	echo tests/xcheck/pbs_core_xcheck_tb.sv >> $@
 
-$(BUILD)/xcheck/xcheck.log: $(BUILD)/xcheck/files.f tests/xcheck/pbs_core_xcheck_tb.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+$(BUILD)/xcheck/xcheck.log: $(BUILD)/xcheck/files.f tests/xcheck/pbs_core_xcheck_tb.sv $(RTL_FILES)
 	$(call four_state_sim,pbs_core_xcheck_tb,$<) > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	grep -q "XCHECK PASS" $@.tmp
 	mv $@.tmp $@
@@ -107,6 +113,12 @@ $(BUILD)/xcheck/xcheck.log: $(BUILD)/xcheck/files.f tests/xcheck/pbs_core_xcheck
 # sign-off checks that need only the sources
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+# the same under the ECO's configuration, on the patched sources
+eco-signoff-function: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(ECO)_function
+
+eco1: eco
 
 # constraints and taps on the placed layout, both modes
 early: $(BUILD)/flow/$(TOP)/4_detail_place.def
@@ -130,20 +142,36 @@ SCAN_CONTROLS := $(shell sed -n 's/^set scan_control_ports {\(.*\)}/\1/p' $(BLOC
 SCAN_OUTPUTS := $(shell sed -n 's/^set scan_out_bus //p' $(BLOCK_DIR)/setup.tcl)
 # Both resets are held asserted at the start for the longer minimum length of the two, 8 core
 # cycles. Without them the routed netlist can power up in states that the RTL lacks.
-RESETS_HELD := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join("%s=%d" % (r["port"], r["active"] == "high") for r in [d["reset"]] + d["more_resets"]))')
+RESETS_HELD := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join("%s=%d" % (r["port"], r["active"] == "high") for r in [d["reset"]] + d["more_resets"]))')
 RESET_CYCLES := 8
 equiv: $(STAGE_DIR)/6_final.def
 	$(call equiv_check,$(SYNTH_DIR)/$(TOP).v,$(STAGE_DIR)/6_final.v,$(BUILD)/equiv,$(SYNTH_DIR)/stages)
 
-# Whole sign-off: every stage from a clean checkout to GDS with the ECO and the views, then the
-# sign-off command and the project's own checks side by side; the own checks' output is printed
-# after the command's. The power report reads the command's report, so it runs last. Every check
-# runs, and any miss fails the target. The command records its figures in runs/signoff.csv.
+# Whole sign-off of release 1.1: release 1.0 built to GDS, ECO 1 on it with its views, then the
+# sign-off command under the ECO's configuration and the own checks that apply to the ECO's
+# layout side by side; the own checks' output is printed after the command's. The power report
+# reads the command's report, so it runs last. Every check runs, and any miss fails the target.
+# The command records its figures in runs/signoff.csv. The flow's stage margins and the global
+# route's correlation judge the stages of a full build, which the ECO does not run again.
 SIGNOFF_JOBS ?= $(THREADS)
 OWN_CHECKS := check-sources xcheck formal check-floorplan check-tech check-route check-correlation check-rc check-margins \
 	check-flow equiv scan-shift clock-skew check-model check-view-constraints check-abstract
+ECO_OWN_CHECKS := eco-check-sources eco-xcheck formal eco-check-floorplan eco-check-tech eco-check-route eco-check-rc \
+	eco-check-flow eco-equiv eco-scan-shift eco-clock-skew eco-check-model eco-check-view-constraints eco-check-abstract
+ECO_SIGNOFF_REPORT := $(BUILD)/signoff/$(TOP)_$(ECO)/report.json
+signoff: eco eco-views
+	@mkdir -p $(BUILD)/$(ECO)/own_checks
+	{ status=0; for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "MISS  $$check"; status=1; }; done; \
+	  exit $$status; } > $(BUILD)/$(ECO)/own_checks/own_checks.log 2>&1 & own=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record; status=$$?; \
+	wait $$own || status=1; \
+	echo "own checks ($(BUILD)/$(ECO)/own_checks/own_checks.log):"; cat $(BUILD)/$(ECO)/own_checks/own_checks.log; \
+	$(MAKE) --no-print-directory eco-power-report SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT) || { echo "MISS  power-report"; status=1; }; \
+	exit $$status
+
+# whole sign-off of release 1.0, as its release run made it
 OWN_LOG := $(BUILD)/own_checks/own_checks.log
-signoff: final views
+signoff-1.0: final views
 	@mkdir -p $(dir $(OWN_LOG))
 	{ status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "MISS  $$check"; status=1; }; done; \
 	  exit $$status; } > $(OWN_LOG) 2>&1 & own=$$!; \
@@ -153,8 +181,24 @@ signoff: final views
 	$(MAKE) --no-print-directory power-report || { echo "MISS  power-report"; status=1; }; \
 	exit $$status
 
-# what continuous integration runs, in order of cost
-ci: model-test xcheck formal signoff-function final check-floorplan check-tech check-route early check-flow equiv
+# What continuous integration runs: the function checks of both releases beside the layouts,
+# release 1.0's and then ECO 1's, each group in order of cost. Both groups always run to their
+# end, and the function group's output follows the layout group's.
+CI_FUNCTION := model-test xcheck formal signoff-function eco-signoff-function
+CI_LAYOUT := final check-floorplan check-tech check-route early check-flow equiv \
+	eco1 eco-xcheck eco-check-floorplan eco-check-tech eco-check-route eco-scan-shift eco-early eco-check-flow eco-equiv
+.PHONY: ci-function ci-layout
+ci:
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory -k ci-function > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k ci-layout; status=$$?; \
+	wait $$function || status=1; \
+	echo "function checks ($(BUILD)/ci_function.log):"; cat $(BUILD)/ci_function.log; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+ci-function: $(CI_FUNCTION)
+ci-layout: $(CI_LAYOUT)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -364,3 +364,77 @@ port-slack:
 # signal pins of the final layout by interface, for the integration notes
 pin-table: $(STAGE_DIR)/6_final.def
 	$(PYTHON) scripts/pin_table.py --def $<
+
+# Functional ECO on the released layout. The block's make file names the ECO (ECO), and
+# eco/$(ECO)/eco.mk gives its patches, its design description and the register prefixes of the
+# changed modules. The patched sources are a copy under the ECO's own build folder, which then
+# holds the ECO's synthesis, layout, views and checks under the same names as a full build, so
+# that every check of the flow runs on it by a second make with BUILD set to that folder.
+ifdef ECO
+ECO_DIR := eco/$(ECO)
+include $(ECO_DIR)/eco.mk
+ECO_BUILD := $(BUILD)/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth/$(DESIGN)
+ECO_PATCH_DIR := $(ECO_BUILD)/patch
+ECO_STAGE_DIR := $(ECO_BUILD)/flow/$(DESIGN)
+ECO_SOURCES := $(shell find rtl tb -type f | sort)
+.PHONY: eco eco-src eco-synth eco-patch eco-place
+
+# the release's sources with the ECO's patches
+eco-src: $(ECO_SRC)/.applied
+$(ECO_SRC)/.sum: FORCE
+	$(call checksums,$(ECO_SOURCES) $(ECO_PATCHES),)
+
+$(ECO_SRC)/.applied: $(ECO_SRC)/.sum
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+# synthesis of the patched RTL with the release's script and settings
+ECO_MAKE = $(MAKE) --no-print-directory ECO= BUILD=$(ECO_BUILD) TECH_DIR=$(TECH_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON)
+eco-synth: $(ECO_SRC)/.applied $(TECH_DIR)/kit.tcl
+	$(ECO_MAKE) synth
+
+# the changed endpoints and the cones to copy, with the proof that the rest is unchanged
+eco-patch: $(ECO_PATCH_DIR)/eco_patch.tcl
+ECO_PATCH_ARGS = --old $(SYNTH_DIR)/$(DESIGN).v --old-registers $(SYNTH_DIR)/reports/registers.tsv \
+	--new $(ECO_SYNTH_DIR)/$(DESIGN).v --new-registers $(ECO_SYNTH_DIR)/reports/registers.tsv \
+	--libs $(TECH_DIR)/synthesis_libs.txt --scope $(ECO_SCOPE) --prefix $(ECO)_
+
+$(ECO_PATCH_DIR)/.sum: $(SYNTH_DIR)/$(DESIGN).v eco-synth FORCE
+	$(call checksums,$(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/reports/registers.tsv $(ECO_SYNTH_DIR)/$(DESIGN).v \
+	$(ECO_SYNTH_DIR)/reports/registers.tsv flow/lib/eco_patch.py $(ECO_PROVE_SCRIPT),$(ECO_SCOPE))
+
+$(ECO_PATCH_DIR)/eco_patch.tcl: $(ECO_PATCH_DIR)/.sum
+	$(PYTHON) flow/lib/eco_patch.py $(ECO_PATCH_ARGS) --cones $(ECO_PATCH_DIR)/cones
+	$(ECO_PROVE) --cones $(ECO_PATCH_DIR)/cones --libs $(TECH_DIR)/synthesis_libs.txt --out $(ECO_PATCH_DIR)/prove \
+	--differ $(ECO_PATCH_DIR)/differ.txt
+	$(PYTHON) flow/lib/eco_patch.py $(ECO_PATCH_ARGS) --differ $(ECO_PATCH_DIR)/differ.txt --patch $@ \
+	--report $(ECO_PATCH_DIR)/eco_patch.json
+
+# the ECO stage on the released, routed and filled layout, through fill and extraction
+eco: $(ECO_STAGE_DIR)/6_final.gds
+
+$(ECO_STAGE_DIR)/.eco.sum: $(STAGE_DIR)/6_final.def $(ECO_PATCH_DIR)/eco_patch.tcl FORCE
+	$(call checksums,$(STAGE_DIR)/6_final.def $(ECO_PATCH_DIR)/eco_patch.tcl $(INIT_FILES) flow/lib/summary.tcl \
+	flow/lib/eco_functional.tcl $(ECO_STAGE_FILES),)
+
+$(ECO_STAGE_DIR)/6_final.def: $(ECO_STAGE_DIR)/.eco.sum
+	@mkdir -p $(ECO_STAGE_DIR)
+	$(STAGE_ENV) STAGE_DIR=$(ECO_STAGE_DIR) ECO_START=$(STAGE_DIR)/6_final.def ECO_PATCH=$(ECO_PATCH_DIR)/eco_patch.tcl \
+	/usr/bin/time -a -o $(ECO_STAGE_DIR)/run_times.log -f 'eco %e s %M kB' $(PNR) flow/lib/eco_functional.tcl \
+	> $(ECO_STAGE_DIR)/eco.log 2>&1 || { tail -20 $(ECO_STAGE_DIR)/eco.log; exit 1; }
+	@cat $(ECO_STAGE_DIR)/reports/eco_summary.rpt
+
+# Every later rule runs in the ECO's folder, with the ECO's layout taken as built: the GDS, the
+# views and the checks, as eco-TARGET (eco-views, eco-check-route and so on).
+ECO_STAGE_MAKE = $(ECO_MAKE) FLOORPLAN_DEF=$(STAGE_DIR)/1_floorplan.def \
+	-o $(ECO_STAGE_DIR)/6_final.def -o $(ECO_STAGE_DIR)/4_detail_place.def
+$(ECO_STAGE_DIR)/6_final.gds: $(ECO_STAGE_DIR)/6_final.def FORCE
+	$(ECO_STAGE_MAKE) final
+
+eco-%: $(ECO_STAGE_DIR)/6_final.gds
+	$(ECO_STAGE_MAKE) $*
+endif

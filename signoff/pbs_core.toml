@@ -80,41 +80,41 @@ from = ["u_apb_regs.core_rdata", "u_apb_regs.core_error"]
 reason = "written by the core in the cycle that raises ack and held until req falls, and read by the register side only on the synchronized ack"
 
 [[rebuilt]]
-committed = "views/pbs_core.lef"
+committed = "views/1.0/pbs_core.lef"
 built = "build/flow/pbs_core/views/pbs_core.lef"
 
 [[rebuilt]]
-committed = "views/pbs_core_slow.lib"
+committed = "views/1.0/pbs_core_slow.lib"
 built = "build/flow/pbs_core/views/pbs_core_slow.lib"
 
 [[rebuilt]]
-committed = "views/pbs_core_fast.lib"
+committed = "views/1.0/pbs_core_fast.lib"
 built = "build/flow/pbs_core/views/pbs_core_fast.lib"
 
 [[rebuilt]]
-committed = "views/pbs_core_typical.lib"
+committed = "views/1.0/pbs_core_typical.lib"
 built = "build/flow/pbs_core/views/pbs_core_typical.lib"
 
 [[rebuilt]]
-committed = "views/pbs_core_func_slow.sdc"
+committed = "views/1.0/pbs_core_func_slow.sdc"
 built = "build/flow/pbs_core/views/pbs_core_func_slow.sdc"
 
 [[rebuilt]]
-committed = "views/pbs_core_func_fast.sdc"
+committed = "views/1.0/pbs_core_func_fast.sdc"
 built = "build/flow/pbs_core/views/pbs_core_func_fast.sdc"
 
 [[rebuilt]]
-committed = "views/pbs_core_func_typical.sdc"
+committed = "views/1.0/pbs_core_func_typical.sdc"
 built = "build/flow/pbs_core/views/pbs_core_func_typical.sdc"
 
 [[rebuilt]]
-committed = "views/pbs_core_shift_slow.sdc"
+committed = "views/1.0/pbs_core_shift_slow.sdc"
 built = "build/flow/pbs_core/views/pbs_core_shift_slow.sdc"
 
 [[rebuilt]]
-committed = "views/pbs_core_shift_fast.sdc"
+committed = "views/1.0/pbs_core_shift_fast.sdc"
 built = "build/flow/pbs_core/views/pbs_core_shift_fast.sdc"
 
 [[rebuilt]]
-committed = "views/pbs_core_shift_typical.sdc"
+committed = "views/1.0/pbs_core_shift_typical.sdc"
 built = "build/flow/pbs_core/views/pbs_core_shift_typical.sdc"
