@@ -127,13 +127,14 @@ early: $(BUILD)/flow/$(TOP)/4_detail_place.def
 # The final layout against the flow's gate: constraints that match nothing, unconstrained
 # endpoints, macros, supplies, routes, router violations and slack, in both modes at both corners.
 GATE_DIR := $(BUILD)/gate
+GATE_STAGE_LOGS ?=
 check-flow: $(STAGE_DIR)/6_final.def
 	@mkdir -p $(GATE_DIR)
 	for mode in func shift; do \
 	  $(STAGE_ENV) GATE_MODE=$$mode GATE_SDC=constraints/$(TOP)_$$mode.sdc GATE_REPORT=$(GATE_DIR)/$$mode.rpt \
 	  $(PNR) scripts/check_flow.tcl > $(GATE_DIR)/$$mode.log 2>&1 || { tail -20 $(GATE_DIR)/$$mode.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/check_flow.py --stage-dir $(STAGE_DIR) --design $(TOP) \
+	$(PYTHON) scripts/check_flow.py --stage-dir $(STAGE_DIR) --design $(TOP) $(if $(GATE_STAGE_LOGS),--logs $(GATE_STAGE_LOGS)) \
 	--session $(GATE_DIR)/func.rpt $(GATE_DIR)/shift.rpt --pending signoff/pending --unmatched $(SDC_UNMATCHED)
 
 # the final netlist, with scan chains, clock tree and hold buffers, proved equal to the RTL through

@@ -430,7 +430,8 @@ $(ECO_STAGE_DIR)/6_final.def: $(ECO_STAGE_DIR)/.eco.sum
 
 # Every later rule runs in the ECO's folder, with the ECO's layout taken as built: the GDS, the
 # views and the checks, as eco-TARGET (eco-views, eco-check-route and so on).
-ECO_STAGE_MAKE = $(ECO_MAKE) FLOORPLAN_DEF=$(STAGE_DIR)/1_floorplan.def \
+ECO_CONFIG ?= signoff/$(DESIGN)_$(ECO).toml
+ECO_STAGE_MAKE = $(ECO_MAKE) FLOORPLAN_DEF=$(STAGE_DIR)/1_floorplan.def SIGNOFF_CONFIG=$(ECO_CONFIG) GATE_STAGE_LOGS=eco \
 	-o $(ECO_STAGE_DIR)/6_final.def -o $(ECO_STAGE_DIR)/4_detail_place.def
 $(ECO_STAGE_DIR)/6_final.gds: $(ECO_STAGE_DIR)/6_final.def FORCE
 	$(ECO_STAGE_MAKE) final

@@ -158,6 +158,7 @@ def main():
     parser.add_argument("--stage-dir", required=True, help="the flow's folder of the block")
     parser.add_argument("--design", required=True)
     parser.add_argument("--session", nargs="+", required=True, help="reports of check_flow.tcl, func first")
+    parser.add_argument("--logs", nargs="+", default=STAGE_LOGS, help="the stages whose logs are read (default: every stage)")
     parser.add_argument("--pending", required=True)
     parser.add_argument("--unmatched", nargs="+", required=True,
                         help="message codes of the timer for a constraint that matches nothing")
@@ -169,7 +170,7 @@ def main():
         summary = read_summary(os.path.join(reports, "final_summary.rpt"))
         violations = count_router_violations(os.path.join(reports, "eco_drc.rpt"))
         sessions = [(path, read_session(path)) for path in args.session]
-        logs = [os.path.join(args.stage_dir, f"{stage}.log") for stage in STAGE_LOGS]
+        logs = [os.path.join(args.stage_dir, f"{stage}.log") for stage in args.logs]
         logs += [os.path.splitext(path)[0] + ".log" for path in args.session]
         for path in logs:
             open(path).close()
