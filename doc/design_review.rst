@@ -7,7 +7,9 @@ each hunting one class of fault: ordinary operation, limits and mode changes, an
 reading of the plan against the requirements added cases S1 to S5. When ``LANES`` = 1 was built,
 its design was reviewed in the same way from the requirements, the plan and the specification,
 which added cases L1 to L6. Cases C1 and C2 come from the whole sign-off run r20 and C3 from the toggle coverage of the
-bench, at the freeze of the RTL. H1 to H3 come from reading what ``make views`` hands over. The table keeps each failing
+bench, at the freeze of the RTL. H1 to H3 come from reading what ``make views`` hands over. E1 to E5 come from a review of the plan
+of ECO 1 (release 1.1) against the release 1.0 RTL, testbench, own checks and CI, made before the
+change. The table keeps each failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs
 are the ``+test=NAME`` entries of the top-level testbench.
 
@@ -250,3 +252,39 @@ are the ``+test=NAME`` entries of the top-level testbench.
        insertion against the clock-skew report, at each corner.
      - ``make check-model`` (2 ps, and 0.5 ps for the clock figures); it failed on a model with a
        setup value raised, a hold arc removed and a line it could not read
+   * - E1
+     - ``KEY_ERRORS`` at 0x01C and a revision number in ``ID`` would fail every release 1.0 bench
+       run, since ``power_up`` reads ``ID`` in full and the run ``apb`` expects 0x01C to be
+       refused.
+     - high
+     - ``KEY_ERRORS`` at 0x038, and ``ID`` as in release 1.0. Software tells the revisions apart
+       by a read of 0x038 (interface description, *Revisions*).
+     - every release 1.0 bench run, unchanged, on the patched RTL and on the ECO's final
+       netlist (sign-off's ``bench`` under ``signoff/pbs_core_eco1.toml``)
+   * - E2
+     - New flops left out of the scan chains, or all joined to one chain, fail the floorplan
+       check (a plain flop outside the reset synchronizers, chain lengths more than one apart).
+     - high
+     - The ECO stage makes the new flops scan flops and joins each to the ``core_clk`` chain that
+       passes nearest, with a target count for each chain that keeps the lengths within one.
+     - ``make eco-check-floorplan``, ``make eco-check-route`` and ``make eco-scan-shift`` on the
+       ECO's layout and netlist
+   * - E3
+     - A ``PERF_CLEAR`` write cut by an APB reset can still clear the counters in the core, so
+       "an APB reset alone does not clear them" would be a false outcome.
+     - medium
+     - The interface description gives either outcome for a cut write, and none other.
+     - bench ``key_errors``, APB reset case, which accepts the old value or zero and nothing else
+   * - E4
+     - Adding only the route, the function check and equivalence to CI would leave the ECO's
+       scan, placement, gate and early checks to the whole sign-off.
+     - medium
+     - CI runs every release 1.0 step that applies on the ECO as well.
+     - ``make ci`` (the ``eco-`` steps of the layout group and ``eco-signoff-function``)
+   * - E5
+     - The key port's ``abandon`` term misses a ``key_first`` with the needed index while a half
+       is partly written, which restarts the half.
+     - medium
+     - The abandon event counts any ``key_first`` that arrives against a credit while a half is
+       partly written, whatever its index.
+     - bench ``key_errors``, the restart case with the needed index

@@ -332,7 +332,8 @@ Units
      - adds the inverse output into the accumulator words
    * - key port
      - ``pbs_key_port``
-     - credit counter, GGSW index check, key double buffer
+     - credit counter, GGSW index check, key double buffer; from release 1.1 also the two key
+       error events (a word with no credit outstanding, a partly written half abandoned)
    * - east port
      - ``pbs_out_port``
      - reads a finished accumulator and sends it east
@@ -341,10 +342,19 @@ Units
      - slot, rotation and batch control, bank ownership, performance counters
    * - registers
      - ``pbs_apb_regs``
-     - APB slave on ``apb_pclk``, handshake to ``core_clk``, table loading
+     - APB slave on ``apb_pclk``, handshake to ``core_clk``, table loading; from release 1.1 also
+       the ``KEY_ERRORS`` counters beside the handshake's read answer
    * - wrappers
      - ``pbs_sram_1p``, ``pbs_rf_2p``, ``pbs_clock_gate``, ``pbs_sync``, ``pbs_reset_sync``
      - every macro, clock gate and synchronizer is instantiated through these
+
+Release 1.1 adds the ``KEY_ERRORS`` register by a functional ECO on the layout of release 1.0
+(ECO 1). The key port gives two single-cycle events from its own registers, and the register
+block counts them in two 16-bit saturating counters on its ``core_clk`` side, next to the
+multiplexer of the register channel's read answer, which reads them under the channel's free
+command code 7. A ``PERF_CLEAR`` write with [1] set clears them in the cycle in which the core
+takes it, and a core reset clears them. The counters add 32 flops, which join the ``core_clk``
+scan chains. Nothing else of the units changes.
 
 Planned size
 ------------
