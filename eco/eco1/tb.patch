@@ -72,8 +72,8 @@ diff --git a/tb/README.rst b/tb/README.rst
 +end with ``apb_pslverr`` or with the expected count, and one that starts more than four
 +``apb_pclk`` cycles after that end must not be refused.
 +
-+The run takes 195,000 core cycles and 2 to 3 s of simulation. It was seen to fail on three changes of the
-+RTL: a clear that is lost when an uncredited word comes in its cycle, [31:16] that wraps
++The run takes 195,000 core cycles and 2 to 3 s of simulation. It was seen to fail on three changes
++of the RTL: a clear that is lost when an uncredited word comes in its cycle, [31:16] that wraps
 +instead of stopping at 0xFFFF, and a ``key_first`` with the needed index that is not counted.
 +
  ENABLE timing
