@@ -41,6 +41,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
 
+# The design description's twelve runs are the release bench unchanged, on the patched RTL, and
+# the bench takes twelve runs at most; the patched bench adds the run key_errors.
+[[extra_bench]]
+top = "pbs_core_tb"
+files = ["build/eco1/src/tb/pbs_tb_apb_master.sv", "build/eco1/src/tb/pbs_tb_east_monitor.sv", "build/eco1/src/tb/pbs_tb_key_network.sv", "build/eco1/src/tb/pbs_tb_west_driver.sv", "build/eco1/src/tb/pbs_core_tb.sv"]
+inc = ["build/eco1/src/tb"]
+plusargs = ["+test=key_errors"]
+timescale = "1ns/1ps"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

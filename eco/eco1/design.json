@@ -60,14 +60,14 @@
   "bench": {
     "top": "pbs_core_tb",
     "files": [
-      "build/eco1/src/tb/pbs_tb_apb_master.sv",
-      "build/eco1/src/tb/pbs_tb_east_monitor.sv",
-      "build/eco1/src/tb/pbs_tb_key_network.sv",
-      "build/eco1/src/tb/pbs_tb_west_driver.sv",
-      "build/eco1/src/tb/pbs_core_tb.sv"
+      "tb/pbs_tb_apb_master.sv",
+      "tb/pbs_tb_east_monitor.sv",
+      "tb/pbs_tb_key_network.sv",
+      "tb/pbs_tb_west_driver.sv",
+      "tb/pbs_core_tb.sv"
     ],
     "inc": [
-      "build/eco1/src/tb"
+      "tb"
     ],
     "data": [
       "tests/cases"
@@ -86,8 +86,7 @@
       "+test=min_reset",
       "+test=apb",
       "+test=busy_table",
-      "+test=full_range",
-      "+test=key_errors"
+      "+test=full_range"
     ]
   },
   "spec": "doc/spec.rst",
