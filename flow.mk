@@ -412,7 +412,7 @@ $(ECO_PATCH_DIR)/eco_patch.tcl: $(ECO_PATCH_DIR)/.sum
 	$(ECO_PROVE) --cones $(ECO_PATCH_DIR)/cones --libs $(TECH_DIR)/synthesis_libs.txt --out $(ECO_PATCH_DIR)/prove \
 	--differ $(ECO_PATCH_DIR)/differ.txt
 	$(PYTHON) flow/lib/eco_patch.py $(ECO_PATCH_ARGS) --differ $(ECO_PATCH_DIR)/differ.txt --patch $@ \
-	--report $(ECO_PATCH_DIR)/eco_patch.json
+	--report $(ECO_PATCH_DIR)/eco_patch.json --netlist $(ECO_PATCH_DIR)/patched_synth.v
 
 # the ECO stage on the released, routed and filled layout, through fill and extraction
 eco: $(ECO_STAGE_DIR)/6_final.gds
