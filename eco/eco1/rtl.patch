@@ -49,31 +49,55 @@ diff --git a/rtl/pbs_apb_regs.sv b/rtl/pbs_apb_regs.sv
              if (op_done && !core_error && op_cmd == CMD_TABLE_WRITE) begin
                table_index[7:0] <= table_index[7:0] + 8'd1;
              end
-@@ -390,12 +399,38 @@ module pbs_apb_regs #(
+@@ -390,12 +399,62 @@ module pbs_apb_regs #(
      end
    end
  
 +  // KEY_ERRORS: saturating counts of the key port's error events, [15:0] words without a credit
 +  // and [31:16] abandoned halves. A core reset clears them, and so does a PERF_CLEAR write with
 +  // [1] set, in the cycle that takes it; the clear wins over an event in that cycle.
-+  logic        key_errors_clear;
-+  logic [15:0] key_uncredited_count;
-+  logic [15:0] key_abandoned_count;
-+  logic        key_error;
++  // The events are registered here, at the far end of their wires from the key port. Each field
++  // counts in nibbles, with a registered flag for each nibble that is all ones, so that the
++  // carry into a nibble is a few gates deep rather than a ripple through the field.
++  logic             key_errors_clear;
++  logic [1:0]       key_event;
++  logic [1:0][15:0] key_count;
++  logic [1:0][3:0]  key_nibble_full;
++  logic [1:0][3:0]  key_carry;
++  logic             key_error;
 +
 +  assign key_errors_clear = take & (hold_cmd == CMD_PERF_CLEAR) & hold_data[1];
-+  assign key_error = (key_uncredited_count != 16'd0) | (key_abandoned_count != 16'd0);
++  assign key_error = key_count != '0;
++
++  always_comb begin
++    for (int f = 0; f < 2; f++) begin
++      key_carry[f][0] = key_event[f] & ~(&key_nibble_full[f]);
++      for (int n = 1; n < 4; n++) begin
++        key_carry[f][n] = key_carry[f][n - 1] & key_nibble_full[f][n - 1];
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      key_event <= 2'b00;
++    end else begin
++      key_event <= {key_half_abandoned, key_word_uncredited};
++    end
++  end
 +
 +  always_ff @(posedge clk) begin
 +    if (rst || key_errors_clear) begin
-+      key_uncredited_count <= 16'd0;
-+      key_abandoned_count <= 16'd0;
++      key_count <= '0;
++      key_nibble_full <= '0;
 +    end else begin
-+      if (key_word_uncredited && key_uncredited_count != 16'hFFFF) begin
-+        key_uncredited_count <= key_uncredited_count + 16'd1;
-+      end
-+      if (key_half_abandoned && key_abandoned_count != 16'hFFFF) begin
-+        key_abandoned_count <= key_abandoned_count + 16'd1;
++      for (int f = 0; f < 2; f++) begin
++        for (int n = 0; n < 4; n++) begin
++          if (key_carry[f][n]) begin
++            key_count[f][4 * n +: 4] <= key_count[f][4 * n +: 4] + 4'd1;
++            key_nibble_full[f][n] <= key_count[f][4 * n +: 4] == 4'hE;
++          end
++        end
 +      end
 +    end
 +  end
@@ -85,7 +109,7 @@ diff --git a/rtl/pbs_apb_regs.sv b/rtl/pbs_apb_regs.sv
 +        CMD_READ_STATUS: core_rdata <= {status[31:11], key_error, status[9:0]};
          CMD_READ_ROTATION: core_rdata <= {22'd0, rotation};
          CMD_READ_PRODUCT: core_rdata <= product_cycles;
-+        CMD_READ_KEY_ERRORS: core_rdata <= {key_abandoned_count, key_uncredited_count};
++        CMD_READ_KEY_ERRORS: core_rdata <= {key_count[1], key_count[0]};
          default: core_rdata <= step_latency_max;
        endcase
      end
