@@ -194,6 +194,165 @@ stage times the same endpoints again on its extracted wires. The global route al
 200 worst paths with their delays, which the ECO stage times again on the same netlist. The stage folder is ``build/flow/DESIGN``, and ``run_times.log`` there keeps the wall
 time and peak memory of every stage.
 
+Functional ECO stage
+====================
+
+A functional ECO changes the logic of a released block on its routed and filled layout. Every
+cell of the release keeps its place, and only the new logic is placed and routed.
+``flow/lib/eco_functional.tcl`` makes the change in one session on the release's
+``6_final.def``. It names no block and no register. The block's settings come from its
+``setup.tcl``, the repairs from its ``eco.tcl`` and the change from a patch file. The release
+has no spare cells, so the new cells are placed in the sites that the fill held.
+
+The stage runs in the same environment as the other stages, with ``STAGE_DIR`` set to a folder
+of the ECO's own, and takes two more variables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - variable
+     - meaning
+   * - ``ECO_START``
+     - the release's ``6_final.def``
+   * - ``ECO_PATCH``
+     - the patch file
+
+The stage reads nothing else from the release folder and copies nothing from it.
+
+Patch file
+----------
+
+The patch is a Tcl file that only sets the four lists below. Names are written as the timer
+prints them (``u_apb_regs.core_rdata[3]$_DFFE_PP_``). Every net that the patch names and that is
+not a source is created. Register names must be kept exactly, because the equivalence check
+pairs registers by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - list
+     - entry
+     - meaning
+   * - ``eco_sources``
+     - ``{NET pin INSTANCE PIN}``, ``{NET port PORT}``, ``{NET net NAME}`` or ``{NET const 0}``
+       (or ``1``)
+     - binds a patch net to the start layout: the net on an instance's pin (created if the pin
+       has none), the net of a port or, where that net's only load is a buffer, the buffer's
+       output, a named net, or a constant, for which every load gets a tie cell of its own
+   * - ``eco_cells``
+     - ``{NAME MASTER {PIN NET ...}}``
+     - a new combinational cell
+   * - ``eco_registers``
+     - ``{NAME MASTER {PIN NET ...} CLOCK}``
+     - a new register, with ``CLOCK`` as ``{port PORT}``, ``{pin INSTANCE PIN}`` or ``{net NAME}``,
+       the root of the clock tree that it joins. The clock and scan pins are not listed
+   * - ``eco_endpoints``
+     - ``{INSTANCE PIN NET}``
+     - an existing pin that moves onto a patch net
+
+Steps
+-----
+
+#. The start layout is read with propagated clocks and without its fill. The stage records every
+   cell's master, place, orientation and status and every net's pins, and opens an incremental
+   global route.
+#. The patch's nets, cells and registers are created and the endpoints are moved. A register
+   is created as the scan twin of its master (``SDFHx<d>`` for ``DFFHQNx<d>``, same Vt), as the
+   scan swap makes every flop of the release.
+#. From each net that lost an endpoint, every combinational cell whose outputs have no load and
+   no port is removed, and the search goes on through its inputs. Registers, macros, cells of
+   the clock network, port buffers and cells that still drive a load are never removed.
+#. Each new cell is first placed at the mean of the placed cells on its pins, taking the driver
+   for an input and the loads for an output. Cells joined only to new cells are placed in later
+   passes. Every start cell is then locked for detailed placement and set back to its status
+   afterwards, and the stage stops if a start cell has moved.
+#. Each new register's clock pin joins the nearest leaf of its clock tree. A leaf is a net that
+   clocks registers and is reached from the root through clock buffers alone, and its distance
+   is taken from the centroid of its driver and loads. The scan enable joins the nearest net of
+   the scan enable's buffer tree that drives scan enables.
+#. The new registers join the chains of their clock. The chains are traced back from every SI
+   through buffers and inverters, and inserting a register N between neighbours A and B costs
+   d(A, N) + d(N, B) - d(A, B) in Manhattan distance between cell centres. The registers take
+   chains in order of lowest cost, and each chain is given a number of new flops that keeps the
+   chains of a clock within one flop of each other, so 32 new registers on 15 chains give each
+   chain two or three. Inside its chain a register goes to the cheapest link, where B's SI moves
+   onto N's QN net and N's SI takes B's old SI net. The placed layout is written to
+   ``4_detail_place.def``.
+#. Every net whose pins changed and every net of a new, moved or resized cell loses its wires,
+   the incremental global route is closed and the changed nets are routed on the flow's layers.
+   Where the router stops with ``DRT-1231`` (a pin without an access point), the nets that the
+   message names lose their wires too and the route runs again, up to three times.
+#. The wires are extracted and timed at both corners. The repair then holds every start cell
+   and every start net outside the patch, and all clock nets, while the new cells, the patch's
+   nets and the nets of new cells stay free. The repairs are the block's ``eco.tcl``, as in the
+   timing ECO. Start cells are locked again for legalization, and what the repair changed is
+   routed in a second incremental round.
+#. Fill is placed, and the final DEF and netlist are written before extraction, as in the final
+   stage. The extracted layout is timed for the final reports.
+
+Outputs
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file in ``STAGE_DIR``
+     - contents
+   * - ``4_detail_place.def``
+     - the placed layout with the new registers in the chains, for the early sign-off and the
+       floorplan check
+   * - ``6_final.def``, ``6_final.v``, ``6_final.spef``
+     - the final layout with fill, its netlist without fill and taps, and its parasitics
+   * - ``eco_unrepaired.spef``
+     - parasitics of the first route, before repair
+   * - ``reports/eco_unrepaired_setup.rpt``, ``reports/eco_unrepaired_hold_CORNER.rpt``
+     - the worst paths before repair
+   * - ``reports/final_setup.rpt``, ``final_hold_CORNER.rpt``, ``final_drv.rpt``,
+       ``final_clock_skew.rpt``, ``final_summary.rpt``
+     - the final reports under the final stage's names
+   * - ``reports/eco_summary.rpt``
+     - the final stage's summary with the figures of the next table
+   * - ``reports/eco_cells.rpt``
+     - every cell added (by the patch, as a tie or by the repair), resized or removed
+   * - ``reports/eco_removed_cells.rpt``
+     - the removed cells with the reason, for the ``except`` list of the ECO's frozen placement
+   * - ``reports/eco_scan_chains.rpt``
+     - the link that each new register joined with its added wire, and each chain's length
+       before and after
+   * - ``reports/eco_drc.rpt``
+     - the router's violations after the last route
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure in ``eco_summary.rpt``
+     - meaning
+   * - ``eco_cells_added``, ``eco_cells_added_KIND``
+     - cells added, in all and by kind (``logic``, ``register``, ``tie``, ``repair``)
+   * - ``eco_cells_removed``, ``eco_cells_resized``
+     - start cells removed by the sweep, and start cells of another master at the end
+   * - ``eco_start_cells_moved``
+     - start cells moved, always 0, since the stage stops otherwise
+   * - ``eco_nets_rerouted``
+     - nets that lost their wires in either round
+   * - ``eco_scan_flops_inserted``
+     - new registers in the chains
+   * - ``router_violations``
+     - violations in ``eco_drc.rpt``
+   * - ``setup_wns_CORNER_unrepaired_ps``, ``hold_wns_CORNER_unrepaired_ps`` and the same with
+       ``_repaired``
+     - worst setup and hold slack at each corner on the first extraction and on the final one
+
+The stage stops with an error on an instance, pin, port, net or master of the patch that it
+cannot find, on a new net or cell whose name is already taken, on a register master without a
+scan twin, on a clock or scan enable without a leaf, on chains that already differ by more than
+one flop, and on a moved start cell. It writes no endpoint or path tables, so the correlation
+and margin checks do not apply to the ECO's folder.
+
 Technology set-up
 =================
 
