@@ -231,32 +231,34 @@ proc changed_nets {before} {
   return $changed
 }
 
-# Start cells are locked while the new cells are legalized, and any start cell that still moves
-# stops the stage, because the release placement is frozen.
-proc legalize {start} {
-  set block [ord::get_db_block]
+# Start cells are locked while the new cells are placed and repaired, and any start cell that
+# still moves stops the stage, because the release placement is frozen.
+proc lock_start {start} {
   set cells [lindex $start 0]
   set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
   }
-  detailed_placement
+  return $held
+}
+
+proc release_start {start held} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  set cells [lindex $start 0]
   set moved {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $cells $name] && [lrange [dict get $cells $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
       lappend moved $name
     }
   }
   if {[llength $moved]} {
-    error "eco_functional: detailed placement moved [llength $moved] start cells, such as [lindex $moved 0]"
+    error "eco_functional: [llength $moved] start cells moved, such as [lindex $moved 0]"
   }
   check_placement
 }
@@ -659,7 +661,9 @@ dict for {name place} $places {
   $inst setPlacementStatus PLACED
 }
 
-legalize $start
+set held [lock_start $start]
+detailed_placement
+release_start $start $held
 
 # Clock and scan enable of the new registers, each on the nearest leaf of its tree. A clock leaf
 # is a net below the clock's root through clock buffers alone that clocks registers.
@@ -798,28 +802,48 @@ if {[llength $registers]} {
   }
 
   # Insertion: B.SI moves onto N.QN's net and N.SI takes B.SI's old net, at the link of the
-  # chain that costs least once the earlier insertions are in.
-  puts $scan_report "chain\tflop\tafter\tbefore\tadded_wire_um"
+  # chain that costs least once the earlier insertions are in. The balance can send a register
+  # to a chain that passes far from it, and the shift wire would then load a functional net, so
+  # a shift wire longer than max_wire_length gets a buffer beside its driver.
+  puts $scan_report "chain\tflop\tafter\tbefore\tadded_wire_um\tbuffers"
+  set scan_buffer [$db findMaster [lindex $clock_tree_buffers 0]]
+  set scan_buffers 0
   dict for {name choice} $assigned {
     set k [lindex $choice 0]
     set inst [$block findInst $name]
     set place [center $inst]
     set order [lindex $chains $k]
     lassign [cheapest_link [lindex $chain_places $k] $place] link best
-    set follower_inst [$block findInst [lindex $order $link+1]]
-    set scan_in [$follower_inst findITerm SI]
+    set after_place [lindex $chain_places $k $link+1]
+    set scan_in [[$block findInst [lindex $order $link+1]] findITerm SI]
     set old [$scan_in getNet]
+    set before_place [center [[driver_of $old] getInst]]
     $scan_in disconnect
     set output [$inst findITerm QN]
     if {[$output getNet] eq "NULL"} {
       $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
     }
-    $scan_in connect [$output getNet]
-    [$inst findITerm SI] connect $old
+    set buffered 0
+    foreach {driver_net load far driver_place} [list [$output getNet] $scan_in [distance $place $after_place] $place \
+        $old [$inst findITerm SI] [distance $before_place $place] $before_place] {
+      if {$far > $max_wire_length} {
+        incr scan_buffers
+        incr buffered
+        set buffer [odb::dbInst_create $block $scan_buffer eco_scan_buffer_$scan_buffers]
+        set buffer_net [odb::dbNet_create $block eco_scan_buffer_${scan_buffers}_out]
+        [$buffer findITerm A] connect $driver_net
+        [$buffer findITerm Y] connect $buffer_net
+        $buffer setLocation {*}$driver_place
+        $buffer setPlacementStatus PLACED
+        dict set new_cells [$buffer getName] scan
+        set driver_net $buffer_net
+      }
+      $load connect $driver_net
+    }
     lset chains $k [linsert $order $link+1 $name]
     lset chain_places $k [linsert [lindex $chain_places $k] $link+1 $place]
-    puts $scan_report [format "%d\t%s\t%s\t%s\t%.1f" $k [plain_name $name] [plain_name [lindex $order $link]] \
-      [plain_name [lindex $order $link+1]] $best]
+    puts $scan_report [format "%d\t%s\t%s\t%s\t%.1f\t%d" $k [plain_name $name] [plain_name [lindex $order $link]] \
+      [plain_name [lindex $order $link+1]] $best $buffered]
   }
   if {[dict size $assigned] != [llength $registers]} {
     error "eco_functional: [expr {[llength $registers] - [dict size $assigned]}] new registers found no chain"
@@ -831,6 +855,12 @@ if {[llength $registers]} {
   }
 }
 close $scan_report
+if {[llength $registers] && $scan_buffers} {
+  global_connect
+  set held [lock_start $start]
+  detailed_placement
+  release_start $start $held
+}
 puts "eco_functional: [llength $registers] registers joined the scan chains"
 
 write_def $stage_dir/4_detail_place.def
@@ -887,14 +917,16 @@ foreach net [$block getNets] {
 }
 puts "eco_functional: [llength $held_cells] cells and [llength $held_nets] nets held for the repair"
 set cells_before_repair [llength [$block getInsts]]
+set held [lock_start $start]
 source $block_dir/eco.tcl
+detailed_placement
+release_start $start $held
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-legalize $start
 set routed_second [reroute $round $reports/eco_drc.rpt]
 set markers [router_markers $reports/eco_drc.rpt]
 puts "eco_functional: repair added [expr {[llength [$block getInsts]] - $cells_before_repair}] cells, $routed_second nets routed again, $markers router violations"
@@ -947,7 +979,7 @@ report_clock_latency >> $reports/final_clock_skew.rpt
 
 set figures [list router_violations $markers]
 lappend figures eco_cells_added [tcl::mathop::+ 0 {*}[dict values $added]]
-foreach kind {logic register tie repair} {
+foreach kind {logic register tie scan repair} {
   lappend figures eco_cells_added_$kind [expr {[dict exists $added $kind] ? [dict get $added $kind] : 0}]
 }
 lappend figures eco_cells_removed [llength $removed] eco_cells_resized $resized eco_start_cells_moved 0 \
