@@ -278,8 +278,11 @@ Steps
    chains in order of lowest cost, and each chain is given a number of new flops that keeps the
    chains of a clock within one flop of each other, so 32 new registers on 15 chains give each
    chain two or three. Inside its chain a register goes to the cheapest link, where B's SI moves
-   onto N's QN net and N's SI takes B's old SI net. The placed layout is written to
-   ``4_detail_place.def``.
+   onto N's QN net and N's SI takes B's old SI net. The balance can send a register to a chain
+   that passes far from it, and its shift wire would then load a functional net. A new shift
+   wire longer than ``max_wire_length`` therefore gets a buffer (the smallest clock tree buffer)
+   beside its driver, and the buffers are legalized with the start cells locked. The placed
+   layout is written to ``4_detail_place.def``.
 #. Every net whose pins changed and every net of a new, moved or resized cell loses its wires,
    the incremental global route is closed and the changed nets are routed on the flow's layers.
    Where the router stops with ``DRT-1231`` (a pin without an access point), the nets that the
@@ -287,8 +290,9 @@ Steps
 #. The wires are extracted and timed at both corners. The repair then holds every start cell
    and every start net outside the patch, and all clock nets, while the new cells, the patch's
    nets and the nets of new cells stay free. The repairs are the block's ``eco.tcl``, as in the
-   timing ECO. Start cells are locked again for legalization, and what the repair changed is
-   routed in a second incremental round.
+   timing ECO. The start cells stay locked through the repair and its legalization, because
+   the repair otherwise moves start cells too, and what the repair changed is routed in a
+   second incremental round.
 #. Fill is placed, and the final DEF and netlist are written before extraction, as in the final
    stage. The extracted layout is timed for the final reports.
 
@@ -316,7 +320,8 @@ Outputs
    * - ``reports/eco_summary.rpt``
      - the final stage's summary with the figures of the next table
    * - ``reports/eco_cells.rpt``
-     - every cell added (by the patch, as a tie or by the repair), resized or removed
+     - every cell added (by the patch, as a tie, as a scan buffer or by the repair), resized or
+       removed
    * - ``reports/eco_removed_cells.rpt``
      - the removed cells with the reason, for the ``except`` list of the ECO's frozen placement
    * - ``reports/eco_scan_chains.rpt``
@@ -332,7 +337,7 @@ Outputs
    * - figure in ``eco_summary.rpt``
      - meaning
    * - ``eco_cells_added``, ``eco_cells_added_KIND``
-     - cells added, in all and by kind (``logic``, ``register``, ``tie``, ``repair``)
+     - cells added, in all and by kind (``logic``, ``register``, ``tie``, ``scan``, ``repair``)
    * - ``eco_cells_removed``, ``eco_cells_resized``
      - start cells removed by the sweep, and start cells of another master at the end
    * - ``eco_start_cells_moved``
