@@ -60,7 +60,7 @@ proc loads_of {net} {
   return $loads
 }
 
-# Liberty's view of a master, cached: buffer, inverter, sequential
+# liberty's view of a master: buffer, inverter, sequential
 proc cell_kind {master_name} {
   global cell_kinds
   if {![info exists cell_kinds($master_name)]} {
@@ -95,8 +95,7 @@ proc output_nets {inst} {
   return $nets
 }
 
-# Nets below a root through buffers, and for a clock through clock buffers alone, so that no
-# gate or inverter lies between the root and a net that is found.
+# nets below a root through buffers, for a clock through clock buffers alone
 proc buffer_tree {root clock_only} {
   global clock_cells
   set found [list $root]
@@ -176,8 +175,7 @@ proc clock_port_of {net} {
   error "eco_functional: net [$net getName] leads back to no clock port"
 }
 
-# State of the layout for comparison: every instance's master, place, orientation and status,
-# and every net's pins.
+# every cell's master, place, orientation and status, and every net's pins
 proc snapshot {} {
   set block [ord::get_db_block]
   set cells [dict create]
@@ -231,8 +229,8 @@ proc changed_nets {before} {
   return $changed
 }
 
-# Start cells are locked while the new cells are placed and repaired, and any start cell that
-# still moves stops the stage, because the release placement is frozen.
+# start cells are locked around placement and repair, and one that moves anyway stops the
+# stage, since the release placement is frozen
 proc lock_start {start} {
   set cells [lindex $start 0]
   set held {}
@@ -263,9 +261,9 @@ proc release_start {start held} {
   check_placement
 }
 
-# Wires come off every changed net, the global route of the open incremental session is brought
-# up to date, and the router routes them. DRT-1231 (a pin without an access point) can name nets
-# that the edits did not touch: their wires come off too, and the route runs again.
+# changed nets lose their wires and are routed again. DRT-1231 (a pin without an access point)
+# can name nets that the edits did not touch, so their wires come off too and the route runs
+# again.
 proc reroute {before drc_report} {
   global bottom top rerouted
   set touched [changed_nets $before]
@@ -467,7 +465,7 @@ foreach cell $eco_cells {
   }
 }
 
-# Registers become their scan twin at once, as the scan swap makes every flop of the release.
+# registers as their scan twins, as the scan swap made every flop of the release
 set registers {}
 foreach register $eco_registers {
   lassign $register name master pins clock
@@ -516,8 +514,7 @@ foreach endpoint $eco_endpoints {
 }
 puts "eco_functional: [dict size $new_cells] cells added by the patch, [llength $unloaded] endpoints reconnected"
 
-# Gates that drive nothing once the endpoints have moved are removed, back through their inputs.
-# Registers, macros, clock cells, port buffers and cells that still drive a load stay.
+# sweep of the gates left without a load, back through their inputs
 proc removable {inst} {
   global clock_nets
   set master [$inst getMaster]
@@ -589,9 +586,8 @@ foreach cell $removed {
 }
 close $table
 
-# First places: each new cell at the mean of the placed cells on its pins, the driver for an
-# input and the loads for an output. Cells that touch only new cells are placed in later passes,
-# and a few more passes let the new cells settle among themselves.
+# first places at the mean of the placed cells on each pin (the driver of an input, the loads
+# of an output), in passes until the cells joined only to new cells are placed too
 set core [$block getCoreArea]
 set places [dict create]
 for {set pass 0} {$pass < 12} {incr pass} {
@@ -665,8 +661,7 @@ set held [lock_start $start]
 detailed_placement
 release_start $start $held
 
-# Clock and scan enable of the new registers, each on the nearest leaf of its tree. A clock leaf
-# is a net below the clock's root through clock buffers alone that clocks registers.
+# clock and scan enable of the new registers, on the nearest leaf of each tree
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 set enable_leaves [tree_leaves $scan_enable 0 SE]
 set clock_leaves [dict create]
@@ -680,8 +675,8 @@ foreach register $registers {
   [$inst findITerm SE] connect [nearest $enable_leaves [center $inst]]
 }
 
-# Scan chains, traced back from every flop's SI through buffers and inverters (the repairs put
-# both on the shift paths) to the flop or scan input before it.
+# chains traced back from every SI through buffers and inverters, which the repairs put on the
+# shift paths
 proc scan_source {inst} {
   set net [[$inst findITerm SI] getNet]
   while {$net ne "NULL"} {
@@ -747,9 +742,7 @@ if {[llength $registers]} {
   set lengths_before [lmap order $chains {llength $order}]
   set chain_places [lmap order $chains {lmap name $order {center [$block findInst $name]}}]
 
-  # Each register's cost on a chain is the least added wire of a link A -> B of that chain. The
-  # registers take chains by lowest cost, while every chain of a clock ends within one flop of
-  # its others.
+  # chain of each register by lowest cost, every chain of a clock within one flop of the others
   set pairs {}
   foreach register $registers {
     lassign $register inst root port
@@ -801,10 +794,9 @@ if {[llength $registers]} {
     dict set assigned $name [list $k $cost]
   }
 
-  # Insertion: B.SI moves onto N.QN's net and N.SI takes B.SI's old net, at the link of the
-  # chain that costs least once the earlier insertions are in. The balance can send a register
-  # to a chain that passes far from it, and the shift wire would then load a functional net, so
-  # a shift wire longer than max_wire_length gets a buffer beside its driver.
+  # insertion at the cheapest link. The balance can send a register to a chain that passes far
+  # from it, so a shift wire over max_wire_length gets a buffer beside its driver to keep the
+  # wire off the functional net.
   puts $scan_report "chain\tflop\tafter\tbefore\tadded_wire_um\tbuffers"
   set scan_buffer [$db findMaster [lindex $clock_tree_buffers 0]]
   set scan_buffers 0
@@ -882,9 +874,8 @@ foreach corner {slow fast} {
 }
 puts [format "eco_functional: before repair setup %.1f and %.1f ps, hold %.1f and %.1f ps (slow, fast)" {*}$unrepaired]
 
-# Repair on the changed cones alone: every start cell and every start net outside the patch is
-# held, while the new cells and the nets of the patch and of the new cells stay free. Clock nets
-# stay held. The repairs are the block's own ECO round.
+# repair of the changed cones alone, with the start cells, the start nets outside the patch and
+# the clock nets held
 set round [snapshot]
 global_route -start_incremental
 set free [dict create]
@@ -955,7 +946,7 @@ foreach cell $removed {
 }
 close $table
 
-# fill and the final layout; the DEF is written before extraction, which drops the router's patches
+# fill and final layout. The DEF is written before extraction, which drops the router's patches.
 filler_placement $fill_cells
 global_connect
 check_placement
