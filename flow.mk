@@ -419,7 +419,7 @@ eco: $(ECO_STAGE_DIR)/6_final.gds
 
 $(ECO_STAGE_DIR)/.eco.sum: $(STAGE_DIR)/6_final.def $(ECO_PATCH_DIR)/eco_patch.tcl FORCE
 	$(call checksums,$(STAGE_DIR)/6_final.def $(ECO_PATCH_DIR)/eco_patch.tcl $(INIT_FILES) flow/lib/summary.tcl \
-	flow/lib/eco_functional.tcl $(ECO_STAGE_FILES),)
+	flow/lib/eco_functional.tcl $(BLOCK_DIR)/eco.tcl $(ECO_STAGE_FILES),)
 
 $(ECO_STAGE_DIR)/6_final.def: $(ECO_STAGE_DIR)/.eco.sum
 	@mkdir -p $(ECO_STAGE_DIR)
