@@ -436,6 +436,21 @@ ECO_STAGE_MAKE = $(ECO_MAKE) FLOORPLAN_DEF=$(STAGE_DIR)/1_floorplan.def SIGNOFF_
 $(ECO_STAGE_DIR)/6_final.gds: $(ECO_STAGE_DIR)/6_final.def FORCE
 	$(ECO_STAGE_MAKE) final
 
+# the [frozen] table of the ECO's configuration, written from the ECO's cell report and held
+# equal to the committed one
+ECO_FROZEN_TABLE := signoff/$(DESIGN)_$(ECO).frozen.toml
+ECO_FROZEN_KEEP := ports pins pin_order outline placement clock_tree
+.PHONY: eco-frozen-list check-eco-frozen
+eco-frozen-list: $(ECO_STAGE_DIR)/6_final.def
+	$(PYTHON) scripts/eco_frozen.py --cells $(ECO_STAGE_DIR)/reports/eco_cells.rpt --start $(STAGE_DIR)/6_final.def \
+	--keep $(ECO_FROZEN_KEEP) --out $(ECO_FROZEN_TABLE)
+
+check-eco-frozen: $(ECO_STAGE_DIR)/6_final.def
+	@mkdir -p $(ECO_BUILD)/own_checks
+	$(PYTHON) scripts/eco_frozen.py --cells $(ECO_STAGE_DIR)/reports/eco_cells.rpt --start $(STAGE_DIR)/6_final.def \
+	--keep $(ECO_FROZEN_KEEP) --out $(ECO_BUILD)/own_checks/frozen.toml
+	diff $(ECO_FROZEN_TABLE) $(ECO_BUILD)/own_checks/frozen.toml
+
 eco-%: $(ECO_STAGE_DIR)/6_final.gds
 	$(ECO_STAGE_MAKE) $*
 endif

@@ -1,4 +1,4 @@
-include = ["signoff/pbs_core_eco1.limits.toml", "signoff/pbs_core.sources.toml"]
+include = ["signoff/pbs_core_eco1.limits.toml", "signoff/pbs_core.sources.toml", "signoff/pbs_core_eco1.frozen.toml"]
 design = "eco/eco1/design.json"
 patience = 3
 
@@ -128,16 +128,11 @@ built = "build/eco1/flow/pbs_core/views/pbs_core_shift_fast.sdc"
 committed = "views/1.1/pbs_core_shift_typical.sdc"
 built = "build/eco1/flow/pbs_core/views/pbs_core_shift_typical.sdc"
 
-# ECO 1 on the routed layout of release 1.0 (eco/eco1/README.rst)
-[frozen]
-start = "build/flow/pbs_core/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "ECO 1 adds the KEY_ERRORS counters and rebuilds the register block's read answer, so the gates that drove only the old answer are removed and the new flops join the core_clk tree"
-
+# ECO 1 on the routed layout of release 1.0 (eco/eco1/README.rst); the [frozen] table is in
+# signoff/pbs_core_eco1.frozen.toml
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 950
 
 [[goal]]
 figure = "cells_moved"
