@@ -157,7 +157,7 @@ equiv: $(STAGE_DIR)/6_final.def
 SIGNOFF_JOBS ?= $(THREADS)
 OWN_CHECKS := check-sources xcheck formal check-floorplan check-tech check-route check-correlation check-rc check-margins \
 	check-flow equiv scan-shift clock-skew check-model check-view-constraints check-abstract
-ECO_OWN_CHECKS := eco-check-sources eco-xcheck formal eco-check-floorplan eco-check-tech eco-check-route eco-check-rc \
+ECO_OWN_CHECKS := check-eco-frozen eco-check-sources eco-xcheck formal eco-check-floorplan eco-check-tech eco-check-route eco-check-rc \
 	eco-check-flow eco-equiv eco-scan-shift eco-clock-skew eco-check-model eco-check-view-constraints eco-check-abstract
 ECO_SIGNOFF_REPORT := $(BUILD)/signoff/$(TOP)_$(ECO)/report.json
 signoff: eco eco-views
@@ -187,7 +187,7 @@ signoff-1.0: final views
 # end, and the function group's output follows the layout group's.
 CI_FUNCTION := model-test xcheck formal signoff-function eco-signoff-function
 CI_LAYOUT := final check-floorplan check-tech check-route early check-flow equiv \
-	eco1 eco-xcheck eco-check-floorplan eco-check-tech eco-check-route eco-scan-shift eco-early eco-check-flow eco-equiv
+	eco1 check-eco-frozen eco-xcheck eco-check-floorplan eco-check-tech eco-check-route eco-scan-shift eco-early eco-check-flow eco-equiv
 .PHONY: ci-function ci-layout
 ci:
 	@mkdir -p $(BUILD)
