@@ -44,7 +44,7 @@ define checksums
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE tech synth floorplan scan place place-report place-image cts grt route eco final views check-view-constraints check-abstract check-floorplan check-tech check-route check-correlation check-rc check-margins unit-size
+.PHONY: FORCE tech synth floorplan scan place place-report place-image route-image cts grt route eco final views check-view-constraints check-abstract check-floorplan check-tech check-route check-correlation check-rc check-margins unit-size
 FORCE:
 
 # technology set-up
@@ -127,6 +127,16 @@ $(STAGE_DIR)/.place_image.sum: $(STAGE_DIR)/4_detail_place.def FORCE
 $(STAGE_DIR)/place.png: $(STAGE_DIR)/.place_image.sum
 	TECH_DIR=$(TECH_DIR) IMAGE_DEF=$(STAGE_DIR)/4_detail_place.def IMAGE_PNG=$@ \
 	$(VIEWER) flow/lib/image.tcl > $(STAGE_DIR)/place_image.log 2>&1
+
+# the final layout's picture
+route-image: $(STAGE_DIR)/routed.png
+
+$(STAGE_DIR)/.route_image.sum: $(STAGE_DIR)/6_final.def FORCE
+	$(call checksums,$< flow/lib/image.tcl $(TECH_DIR)/kit.tcl,)
+
+$(STAGE_DIR)/routed.png: $(STAGE_DIR)/.route_image.sum
+	TECH_DIR=$(TECH_DIR) IMAGE_DEF=$(STAGE_DIR)/6_final.def IMAGE_PNG=$@ \
+	$(VIEWER) flow/lib/image.tcl > $(STAGE_DIR)/route_image.log 2>&1
 
 # clock tree, with setup and hold repaired at both corners
 cts: $(STAGE_DIR)/5_clock_tree.def

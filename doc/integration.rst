@@ -9,7 +9,27 @@ interface*.
 
 The block is handed over as its GDS, netlist and SPEF, which ``make views`` writes, with the
 abstract, a Liberty model for each corner and the constraints of each mode. Copies of these last
-are kept in ``views/``, and sign-off holds them equal to the views just built.
+are kept in ``views/``, one folder for each release, and sign-off holds them equal to the views
+just built.
+
+Release 1.1
+===========
+
+Release 1.1 adds the register ``KEY_ERRORS`` (interface description, *Key error counters*) by a
+functional ECO on the layout of release 1.0. For chip integration:
+
+- Ports, pins and their shapes, the outline, the clocks, the modes and the constraints are those
+  of release 1.0, and no released cell has moved. The abstract of release 1.1 is byte for byte
+  that of release 1.0.
+- The timing models and view constraints are written again from the ECO's layout and are
+  committed in ``views/1.1``. The new flops load leaves of the ``core_clk`` tree, and the ECO
+  routes 1,411 nets again, so clock arrivals and port timing move slightly throughout and the
+  files differ from release 1.0 in many small figures and in the reference pins that the port
+  budgets name. A top level built on the release 1.0 views must be timed again on these.
+- The 42 new flops join the ``core_clk`` scan chains, so every ``core_clk`` chain is two or three
+  flops longer and the parity of thirteen chains changes (see *Scan*).
+- Software tells the two releases apart by a read of 0x038 (interface description,
+  *Revisions*).
 
 Footprint and placement
 =======================
@@ -368,7 +388,7 @@ Scan
 ====
 
 Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14 on ``core_clk`` and
-chain 15 on ``apb_pclk``. In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both
+chain 15 on ``apb_pclk``. Release 1.1 adds 42 flops to the ``core_clk`` chains. In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 10 ns. The kit's scan flip-flop has only an inverted output, so each chain inverts
 its data at every stage, and the pattern generator takes the parity below (``make scan-shift``,
 which shifts a walking one and a random pattern through every chain of the final netlist,
@@ -379,20 +399,41 @@ release run r25).
 
    * - chains
      - clock
-     - flops each
-     - parity from ``scan_in`` to ``scan_out``
-   * - 0 to 13
+     - flops each, release 1.0
+     - parity, release 1.0
+     - flops each, release 1.1
+     - parity, release 1.1
+   * - 0
      - ``core_clk``
      - 2,210
      - even
+     - 2,212
+     - even
+   * - 1 to 13
+     - ``core_clk``
+     - 2,210
+     - even
+     - 2,213
+     - odd
    * - 14
      - ``core_clk``
      - 2,211
      - odd
+     - 2,212
+     - even
    * - 15
      - ``apb_pclk``
      - 179
      - odd
+     - 179
+     - odd
+
+In release 1.1 each new flop sits in its chain between the two flops where the chain passed
+nearest, with the chain counts kept within one of each other; ``build/eco1/flow/pbs_core/
+reports/eco_scan_chains.rpt`` lists each new flop with its neighbours. The order of every
+release 1.0 flop in its chain is unchanged. Because the counts must stay within one, chains that
+run far from the register block take new flops too, and their shift wires reach up to 368 um,
+with buffers on them (``make eco-scan-shift`` passes every chain of the ECO's netlist).
 
 The reset synchronizers (six flops) are outside the chains.
 
