@@ -1,6 +1,84 @@
-=====
-ECO 1
-=====
+=====================================
+ECO 1: key stream error counters
+=====================================
+
+ECO 1 adds the read-only register ``KEY_ERRORS`` (0x038) to the core, with ``PERF_CLEAR`` [1] to
+clear it and ``STATUS`` [10] ``KEY_ERROR`` to show it, as the interface description gives them
+(*Key error counters*, *Revisions*). It is the change of release 1.1, made as a functional ECO on
+the routed and filled layout of release 1.0, whose RTL, testbench, scripts and settings stay as
+released. Ports, pins, clocks, modes, constraints and the data path do not change.
+
+Change
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - change
+   * - ``rtl.patch``, ``pbs_key_port``
+     - two event outputs: ``word_uncredited`` (a word while the sender is up with no credit
+       outstanding) and ``half_abandoned`` (a partly written half left by a credited
+       ``key_first`` of any index or by the fall of ``key_sender_up``), each from registers of
+       the port
+   * - ``rtl.patch``, ``pbs_apb_regs``
+     - the two events registered, two 16-bit saturating counters on the core side of the
+       register channel, each counting in nibbles with a registered all-ones flag for each
+       nibble, their clear by ``PERF_CLEAR`` [1] in the cycle that takes the write, command 7 of
+       the channel to read them, the decode of 0x038 and ``STATUS`` [10] in the channel's read
+       answer
+   * - ``rtl.patch``, ``pbs_core``
+     - the two event wires between the units
+   * - ``tb.patch``
+     - the bench run ``key_errors`` (see *Bench*)
+   * - ``design.json``
+     - the design description of the patched copy
+   * - ``eco.mk``
+     - the patches, the design description and the changed modules, for the flow's make file
+
+The counters sit beside the register channel's read multiplexer in ``pbs_apb_regs``, so that
+only two event wires cross from the key port, against 32 counter bits and a wider answer path had
+the counters stood in the key port. The key port lies on the north edge and the register block
+on the south edge, about 270 um apart, so the two events are registered where they arrive, and
+each count runs in nibbles with a registered flag for each nibble that is all ones: the carry
+into a nibble is then a few gates deep, where a plain 16-bit increment with saturation was
+synthesized as a 25-gate ripple that the ECO's repair could not bring within the clock. The read answer (``core_rdata``) already takes four sources
+under the channel's command, and ``KEY_ERRORS`` becomes a fifth on the free command code 7, so
+the only changed answer logic is that multiplexer, the address decode and the mask that zeroes
+the answer of write commands. The register channel's crossing is unchanged: the counters are read
+into the same held answer as every other ``core_clk`` register.
+
+Release 1.0 has no spare cells, so the change cannot be made in the metal layers alone. The new
+and changed logic is placed in free sites between the released cells, none of which moves, and
+the changed nets are routed again on every layer. Spare cells in a later revision would allow a
+metal-only change; their absence is listed as a weakness of release 1.0.
+
+Flow
+====
+
+``make eco1`` builds release 1.0 to its final layout if needed and then:
+
+1. copies ``rtl/`` and ``tb/`` to ``build/eco1/src`` and applies the patches;
+2. synthesizes the patched RTL with the release's synthesis script and settings
+   (``build/eco1/synth``);
+3. finds the endpoints that the change touches (``flow/lib/eco_patch.py``). Synthesis rebuilds
+   logic far from the change: on this patch 17,882 endpoints outside the changed modules differ
+   in structure but not in function. Register inputs inside the two changed modules are compared
+   by structure, and the 282 that differ are sorted by proof (72 changed, 210 proved equal,
+   ``build/eco1/patch``). The registers outside the changed modules are left as built, and the
+   equivalence check of the final netlist against the patched RTL is what proves that;
+4. runs the ECO stage (``flow/lib/eco_functional.tcl``) on the release's routed and filled
+   layout: the new cones and registers are added, the gates that drove only the old logic are
+   removed, the new cells are placed in free sites with every released cell locked, the new
+   flops join the scan chains, the changed nets are routed again, timing is repaired on the
+   changed cones only, and the layout is filled, extracted and written with its reports
+   (``build/eco1/flow/pbs_core``);
+5. writes the GDS, and ``make eco-views`` the hand-off views, in the same folder.
+
+Every target of the flow runs on the ECO's folder as ``make eco-TARGET``, for example
+``make eco-check-route`` or ``make eco-equiv``. ``make eco-frozen-list`` writes the sign-off
+``[frozen]`` table from the ECO's cell report (``signoff/pbs_core_eco1.frozen.toml``), and
+``make check-eco-frozen`` holds the committed table to the layout.
 
 Bench
 =====
@@ -9,8 +87,11 @@ The release testbench is changed for the ECO by ``tb.patch``, which applies with
 to a copy of ``tb/`` next to the RTL patch. It adds the run ``key_errors``
 (``+test=key_errors``) and a way for the key network model to send words outside the credit
 protocol. Every release run is unchanged. ``design.json`` here is the design description of the
-ECO. It names the patched copies under ``build/eco1/src/`` and lists the release runs with
-``+test=key_errors`` last.
+ECO: it names the patched RTL under ``build/eco1/src/`` and keeps the release testbench with
+its twelve runs, the most that the sign-off command's design check accepts. The patched
+testbench runs ``key_errors`` as an extra bench of ``signoff/pbs_core_eco1.toml``, which the
+coverage and mutant checks count. On the netlists, the twelve release runs run in sign-off's
+gate-level check and the new register rests on the equivalence proofs.
 
 The run is written from the interface description (*Key error counters*, *APB registers*,
 *Resets* and *Order where requests meet*) and sees the core at its ports only. It checks
@@ -68,7 +149,12 @@ placed in ``build/eco1/src`` and the cases are named:
    BENCH_ARGS=+cases=$root/tests/cases bash tb/run.sh
    BENCH_ARGS=+cases=$root/tests/cases bash tb/run.sh key_errors
 
-The ECO's list holds thirteen runs, and the sign-off command's design check accepts at most
-twelve. That check failed on this file with ``bench/runs: 13 runs (at most 12)`` while the bench
-check passed all thirteen runs, so the ECO cannot pass the design check with the release runs
-and ``key_errors`` as separate entries.
+A first design description listed the thirteen runs in one list, and the sign-off command's
+design check failed on it (``bench/runs: 13 runs (at most 12)``) while its bench check passed
+all thirteen. The extra bench keeps every run without that failure.
+
+The first RTL patch counted with a plain 16-bit saturating increment, whose synthesis the ECO
+timed as a 25-gate ripple (setup -214 ps after repair). The patch now registers the events at
+the register block and counts in nibbles (see *Change*); ``key_errors``, ``apb`` and
+``core_reset`` pass on it with ``tb/run.sh``, and the whole bench with coverage and mutants runs
+again in the release run.
