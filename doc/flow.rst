@@ -194,6 +194,54 @@ stage times the same endpoints again on its extracted wires. The global route al
 200 worst paths with their delays, which the ECO stage times again on the same netlist. The stage folder is ``build/flow/DESIGN``, and ``run_times.log`` there keeps the wall
 time and peak memory of every stage.
 
+Functional ECO
+==============
+
+A functional ECO is a change of the RTL made on a released layout, as a set of patches and a
+make file of its own in ``eco/NAME``. The block's make file names the ECO (``ECO``), and
+``eco/NAME/eco.mk`` gives the patches (``ECO_PATCHES``), the design description of the patched
+copy (``ECO_DESIGN_JSON``), the register prefixes of the modules that the patch changes
+(``ECO_SCOPE``) and any block file of the ECO stage (``ECO_STAGE_FILES``). The release's
+scripts and settings stay as they are, so the same make file still builds the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - target
+     - does
+   * - ``eco-src``
+     - copies ``rtl/`` and ``tb/`` to ``build/NAME/src`` and applies the patches
+   * - ``eco-synth``
+     - synthesizes the patched RTL with the release's script and settings into
+       ``build/NAME/synth``
+   * - ``eco-patch``
+     - compares the release's synthesized netlist with the new one (``flow/lib/eco_patch.py``):
+       every register input, macro input and output port is an endpoint, whose cone is
+       compared by structure down to registers, macros, ports and constants. Inside the scope
+       the endpoints that differ are proved changed or unchanged by the equivalence checker in
+       rounds (``ECO_PROVE`` in ``tools/tools.mk``), and the last round must prove the unchanged
+       ones equal. The changed endpoints' cones and the new registers are written as the patch
+       file of the ECO stage, with a report and the release's synthesized netlist with the same
+       edits (``build/NAME/patch``)
+   * - ``eco1`` (the block's name for ``eco``)
+     - builds the release's final layout if needed, runs the ECO stage below on it and writes
+       the GDS, in ``build/NAME/flow/DESIGN``
+   * - ``eco-TARGET``
+     - any target of the flow in the ECO's folder, with the ECO's layout taken as built: a
+       second make runs with ``BUILD`` set to ``build/NAME``, the design description and sign-off
+       configuration of the ECO, the release's floorplan for the floorplan checks and the ECO
+       stage's log for the flow's gate (``eco-views``, ``eco-check-route``, ``eco-equiv``,
+       ``eco-early`` and so on)
+   * - ``eco-frozen-list``, ``check-eco-frozen``
+     - write the sign-off ``[frozen]`` table from the ECO stage's cell report
+       (``scripts/eco_frozen.py``), and hold the committed one to it
+
+Synthesis rebuilds logic far from a change, since its netlist shifts with small changes of the
+worst path, so the structure of cones outside the scope is not compared. The registers there are
+left as built, and the equivalence proofs of the ECO's final netlist against the patched RTL are
+what proves that this was right.
+
 Functional ECO stage
 ====================
 
