@@ -185,12 +185,15 @@ signoff-1.0: final views
 # What continuous integration runs: the function checks of both releases beside the layouts,
 # release 1.0's and then ECO 1's, each group in order of cost. Both groups always run to their
 # end, and the function group's output follows the layout group's.
-CI_FUNCTION := model-test xcheck formal signoff-function eco-signoff-function
+CI_FUNCTION := model-test xcheck formal signoff-function ci-eco-signoff-function
 CI_LAYOUT := final check-floorplan check-tech check-route early check-flow equiv \
 	eco1 check-eco-frozen eco-xcheck eco-check-floorplan eco-check-tech eco-check-route eco-scan-shift eco-early eco-check-flow eco-equiv
-.PHONY: ci-function ci-layout
+.PHONY: ci-function ci-layout ci-eco-signoff-function
+# The patched copy is made before the groups start, since both read it and the function group
+# must not check it again while the layout group does.
 ci:
 	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory -k ci-function > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k ci-layout; status=$$?; \
@@ -200,6 +203,9 @@ ci:
 	exit $$status
 ci-function: $(CI_FUNCTION)
 ci-layout: $(CI_LAYOUT)
+ci-eco-signoff-function:
+	test -f $(BUILD)/$(ECO)/src/.applied
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(ECO)_function
 
 clean:
 	rm -rf $(BUILD)/*
