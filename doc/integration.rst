@@ -31,6 +31,10 @@ functional ECO on the layout of release 1.0. For chip integration:
 - Software tells the two releases apart by a read of 0x038 (interface description,
   *Revisions*).
 
+The figures in the sections below are release 1.0's, from its release run r25, unless a section
+gives those of release 1.1 as well. The ECO's own checks in its release run r26 hold the views of
+release 1.1 to the same tolerances (*Timing models*).
+
 Footprint and placement
 =======================
 
@@ -463,9 +467,12 @@ moves bumps should not take VSS further from that corner.
 Views
 =====
 
-``make views`` writes the hand-off views from the final layout into the build folder's
-``flow/pbs_core/views``. The abstract, the three timing models and the two view constraint files
-are also committed in ``views/``, and sign-off holds them equal to the views just built.
+``make views`` writes the hand-off views of release 1.0 from its final layout into the build
+folder's ``flow/pbs_core/views``, and ``make eco-views`` those of release 1.1 from the ECO's
+layout into ``eco1/flow/pbs_core/views``. The abstract, the three timing models and the six view
+constraint files of each release are also committed, in ``views/1.0`` and ``views/1.1``, and
+sign-off holds them equal to the views just built, under ``signoff/pbs_core.toml`` and
+``signoff/pbs_core_eco1.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -492,3 +499,43 @@ are also committed in ``views/``, and sign-off holds them equal to the views jus
 
 The macros have typical views only. The power and drop figures above therefore rest on estimates
 for the macros, and the macros' timing arcs are the same at every corner.
+
+The committed views of release 1.1 (SHA-256, first 16 digits). The abstract is byte for byte that
+of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``views/1.1``
+     - bytes
+     - SHA-256
+   * - ``pbs_core.lef``
+     - 160,763
+     - 6bca85d28d74755f
+   * - ``pbs_core_slow.lib``
+     - 1,498,488
+     - 2e4b3594535a57e8
+   * - ``pbs_core_fast.lib``
+     - 1,528,727
+     - a2064455a93dc70b
+   * - ``pbs_core_typical.lib``
+     - 1,536,499
+     - d2e6bb66e62fb0ab
+   * - ``pbs_core_func_slow.sdc``
+     - 237,774
+     - dcaab43faf766449
+   * - ``pbs_core_func_fast.sdc``
+     - 252,632
+     - 174c17c8098a650c
+   * - ``pbs_core_func_typical.sdc``
+     - 252,635
+     - d14334d58f03e6af
+   * - ``pbs_core_shift_slow.sdc``
+     - 240,842
+     - dd6cdc15a8154bde
+   * - ``pbs_core_shift_fast.sdc``
+     - 241,716
+     - 6f5c1aff3f7ef7a8
+   * - ``pbs_core_shift_typical.sdc``
+     - 242,593
+     - 3708ebcb5a84eed3
