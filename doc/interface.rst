@@ -264,9 +264,10 @@ dropped as *Credits* says.
   ``key_sender_up`` while no half is partly written is not counted.
 
 Each field saturates at 0xFFFF. Both fields clear on a core reset and on a ``PERF_CLEAR`` write
-with [1] set; an APB reset leaves them as they are. A counted event and a clear reach the
-counters in the ``core_clk`` cycle in which they happen inside the core, and where both fall in
-one cycle the clear wins: that event is not counted. A read of ``KEY_ERRORS`` returns both
+with [1] set; an APB reset leaves them as they are. An event reaches the counters a fixed
+number of ``core_clk`` cycles after the word or the fall of ``key_sender_up`` that makes it, and a
+clear in the cycle in which the core takes the ``PERF_CLEAR`` write. Where both reach the counters
+in one cycle the clear wins: that event is not counted. A read of ``KEY_ERRORS`` returns both
 fields as they stand in the ``core_clk`` cycle in which the core takes the read; an event in
 that cycle or later shows in the next read. ``STATUS.KEY_ERROR`` is taken in the same cycle as
 the rest of a ``STATUS`` read.
@@ -368,8 +369,10 @@ Order where requests meet
      - dropped
    * - credit return across a reset of either side
      - credits are not returned; both sides forget them and the core grants afresh
-   * - ``PERF_CLEAR`` [1] and a counted key error in the same ``core_clk`` cycle
-     - the clear wins; that event is not counted, and events from the next cycle on are
+   * - ``PERF_CLEAR`` [1] and a counted key error reaching the counters in the same ``core_clk``
+       cycle
+     - the clear wins; that event is not counted, and events that reach them from the next cycle
+       on are
    * - a counted key error while ``KEY_ERRORS`` or ``STATUS`` is being read
      - the read returns the count of the cycle in which the core takes it; the event shows in the
        next read

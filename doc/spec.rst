@@ -350,11 +350,14 @@ Units
 
 Release 1.1 adds the ``KEY_ERRORS`` register by a functional ECO on the layout of release 1.0
 (ECO 1). The key port gives two single-cycle events from its own registers, and the register
-block counts them in two 16-bit saturating counters on its ``core_clk`` side, next to the
-multiplexer of the register channel's read answer, which reads them under the channel's free
-command code 7. A ``PERF_CLEAR`` write with [1] set clears them in the cycle in which the core
-takes it, and a core reset clears them. The counters add 32 flops, which join the ``core_clk``
-scan chains. Nothing else of the units changes.
+block registers them where they arrive, about 270 um away on the south edge, and counts them in
+two 16-bit saturating counters on its ``core_clk`` side, next to the multiplexer of the register
+channel's read answer, which reads them under the channel's free command code 7. Each counter
+runs in nibbles, with a registered flag for each nibble that is all ones, so that its carry
+chain stays a few gates deep. A ``PERF_CLEAR`` write with [1] set clears them in the cycle in
+which the core takes it, and a core reset clears them. The ECO adds 42 flops (the two counts,
+their eight flags and the two registered events), which join the ``core_clk`` scan chains.
+Nothing else of the units changes.
 
 Planned size
 ------------
