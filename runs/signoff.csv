@@ -18,3 +18,22 @@ pbs_core,setup_slack_ns,0.01089
 pbs_core,synth_cells,189694
 pbs_core,timed_endpoints,141786
 pbs_core,wire_length_um,1.57187e+06
+pbs_core_eco1,bench_cycles,27678
+pbs_core_eco1,bench_ext_product_cycles,1536
+pbs_core_eco1,bench_product_cycles,1536
+pbs_core_eco1,bench_step_latency_cycles,3372
+pbs_core_eco1,bench_workload_end_ns,107119
+pbs_core_eco1,bench_workload_start_ns,86609
+pbs_core_eco1,cell_area_um2,29956.5
+pbs_core_eco1,core_area_um2,88391.6
+pbs_core_eco1,die_area_um2,93688.7
+pbs_core_eco1,excepted_endpoints,1150
+pbs_core_eco1,exceptions,20
+pbs_core_eco1,hold_slack_ns,0.010392
+pbs_core_eco1,max_delays_ns,14.7407
+pbs_core_eco1,period_ns,0.7407
+pbs_core_eco1,power_mw,342.213
+pbs_core_eco1,setup_slack_ns,0.009997
+pbs_core_eco1,synth_cells,188993
+pbs_core_eco1,timed_endpoints,141954
+pbs_core_eco1,wire_length_um,1.58557e+06
