@@ -271,3 +271,13 @@ Area is standard-cell area without macros.
      - +10.9 at FF (sign-off +10.4)
      - 1,910 gcell edges over the adjusted capacity
      - 0 router violations; routing, DRC deck (stock classes only) and LVS pass
+   * - `release run of 1.1 <r26_release_1_1.rst>`_
+     - 86506b6 (built from an empty folder; release 1.0's layout equal to r25's)
+     - ECO 1 on the 1.0 layout, final and views; whole sign-off run under the ECO's configuration: PASS, 30 checks passed, every own check passed
+     - 225,212
+     - 29,957
+     - +3.3 (sign-off +10.0)
+     - 0
+     - +10.9 at FF (sign-off +10.4)
+     - the release's; the ECO routes 1,411 nets again
+     - 0 router violations; routing, DRC deck (stock classes only) and LVS pass
