@@ -158,3 +158,11 @@ timed as a 25-gate ripple (setup -214 ps after repair). The patch now registers 
 the register block and counts in nibbles (see *Change*); ``key_errors``, ``apb`` and
 ``core_reset`` pass on it with ``tb/run.sh``, and the whole bench with coverage and mutants runs
 again in the release run.
+
+Results
+=======
+
+The release run r26 (*Release run of 1.1*, in ``runs/``) built release 1.0 from an empty folder
+and this ECO on it: 928 cells added, 267 removed, none resized or moved, 1,893 nets routed
+again (sign-off's ``frozen`` figures), setup +10.0 ps and hold +10.4 ps in sign-off timing, and
+PASS under ``signoff/pbs_core_eco1.toml``.
