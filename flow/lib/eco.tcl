@@ -84,7 +84,7 @@ proc eco_round {round} {
 # so a second round follows where either check still fails on the extracted wires. A second
 # round can also end worse than it began, because a repair that is taken back has still cut
 # the wires of the nets that it tried, and these are routed anew. The stage then keeps the
-# first round's layout, wires and figures.
+# first round's layout, wires, router report and figures.
 proc slacks {} {
   list [sta::worst_slack -max] [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]
 }
@@ -98,6 +98,7 @@ if {[failing [slacks]]} {
   set first [slacks]
   write_def $stage_dir/5_eco_round1.def
   file copy -force $stage_dir/5_eco.spef $stage_dir/5_eco_round1.spef
+  file copy -force $reports/eco_drc.rpt $reports/eco_round1_drc.rpt
   write_summary $reports/eco_round1_summary.rpt drt [concat $routed [list nets_routed_again $rewired eco_rounds 1]]
   incr rewired [eco_round 2]
   set rounds 2
@@ -116,6 +117,7 @@ if {$kept} {
 } else {
   file copy -force $stage_dir/5_eco_round1.def $stage_dir/5_eco.def
   file copy -force $stage_dir/5_eco_round1.spef $stage_dir/5_eco.spef
+  file copy -force $reports/eco_round1_drc.rpt $reports/eco_drc.rpt
   set summary [open $reports/eco_round1_summary.rpt]
   set text [string map {"eco_rounds 1" "eco_rounds 2 (the second dropped)"} [read $summary]]
   close $summary
