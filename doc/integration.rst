@@ -170,7 +170,9 @@ Clocks and resets
      - 740.7 ps; the port budgets count from the mean clock arrival at the block's port registers,
        so the top balances to that arrival
    * - ``apb_pclk``
-     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns, asynchronous to ``core_clk``. It may stop once a core register read has followed
+       the last write, but it must run after a core reset until the configuration has been copied
+       to the core again (interface description, *Resets*)
    * - ``core_rst_n``
      - asynchronous, synchronized inside the block; low for at least 8 cycles of ``core_clk``,
        which must run during the reset

@@ -20,7 +20,7 @@ Ports
    * - west
      - ``in_valid``, ``in_ready``
      - in, out
-     - a word moves when both are 1
+     - a word moves when both are 1, and the sender may withdraw a word that has not moved
    * - west
      - ``in_data[127:0]``
      - in
@@ -89,9 +89,9 @@ Mask word w holds the mask values of steps 8w to 8w + 7 in its 16-bit fields, st
 
 Accumulator q is accepted only after the previous batch's ciphertext q has left by the east port
 (``in_ready`` stays 0 until then). A mask word is accepted when its ciphertext holds fewer than two
-unused mask words. The first word of a batch is accepted only after the previous batch has
-finished its last rotation. Every word that a running slot needs stands earlier in the stream than
-any word that waits for that slot, so the stream cannot deadlock.
+unused mask words. The first word of a batch is accepted only once the previous batch's last slot
+has been scheduled, 17 cycles before that slot starts. Every word that a running slot needs stands
+earlier in the stream than any word that waits for that slot, so the stream cannot deadlock.
 
 ``in_first`` on any word other than the first of a batch is ignored. After a core reset the west
 port accepts and drops every word up to the first one with ``in_first``.
@@ -157,9 +157,10 @@ APB registers
 
 Addresses are byte offsets; only aligned 32-bit accesses are defined. An access to an address not
 listed, a write to a read-only register, or a read of a write-only one completes with
-``apb_pslverr`` = 1 and changes nothing. ``apb_pready`` may be 0 for several cycles while a
-register in the ``core_clk`` domain is reached. An access to a ``core_clk`` register while the
-core is in reset completes with ``apb_pslverr`` = 1.
+``apb_pslverr`` = 1 and changes nothing. Bits outside a register's fields read 0 and are ignored on
+writes, but a ``STEPS`` write with any of [31:10] set is refused. ``apb_pready`` may be 0 for
+several cycles while a register in the ``core_clk`` domain is reached. An access to a ``core_clk``
+register while the core is in reset completes with ``apb_pslverr`` = 1.
 
 .. list-table::
    :header-rows: 1
@@ -184,15 +185,17 @@ core is in reset completes with ``apb_pslverr`` = 1.
      - ``STATUS``
      - RO, core
      -
-     - [0] ``BUSY`` (a ciphertext is loaded or a step is in flight); [7:4] one bit for each
-       ciphertext held (loaded, in flight, finished or being sent); [9:8] one bit for each key half
-       that holds a complete GGSW; [10] ``KEY_ERROR`` (release 1.1 on): 1 while ``KEY_ERRORS`` is
-       not 0; [31:16] batches finished, modulo 2^16
+     - [0] ``BUSY``: a ciphertext is fully loaded and waits for a step, or a step is in flight;
+       [7:4] bit 4 + q for ciphertext q, from its 512th accumulator word until its last word has
+       left by the east port; [9:8] one bit for each key half that holds a complete GGSW; [10]
+       ``KEY_ERROR`` (release 1.1 on): 1 while ``KEY_ERRORS`` is not 0; [31:16] batches whose
+       last write-back is done, modulo 2^16
    * - 0x00C
      - ``ROTATION``
      - RO, core
      -
-     - [9:0] rotation of the batch in progress
+     - [9:0] rotations of the current batch whose last slot has been scheduled (0 to S), and 0
+       again from the next batch's first word
    * - 0x010
      - ``PRODUCT_CYCLES``
      - RO, core
@@ -239,11 +242,11 @@ core is in reset completes with ``apb_pslverr`` = 1.
      - [15:0] key words dropped for want of a credit; [31:16] partly written key halves
        abandoned (see *Key error counters*). Each field stops at 0xFFFF.
 
-A write to ``TABLE_IM`` while ``CTRL.ENABLE`` is 1 or ``STATUS.BUSY`` is 1 completes with
-``apb_pslverr`` and writes nothing, since both tables are read in every slot. A ``TABLE_IM`` write
-that a core reset cuts also completes with ``apb_pslverr``; its entry may or may not have been
-written, and ``TABLE_INDEX`` moves only on a write that completes without error, so a retry
-writes the same entry again.
+A write to ``TABLE_IM`` while ``ENABLE`` is 1 in ``CTRL`` or in force in the core, or
+``STATUS.BUSY`` is 1, completes with ``apb_pslverr`` and writes nothing, since both tables are read
+in every slot. A ``TABLE_IM`` write that a core reset cuts also completes with ``apb_pslverr``; its
+entry may or may not have been written, and ``TABLE_INDEX`` moves only on a write that completes
+without error, so a retry writes the same entry again.
 
 Key error counters
 ------------------
@@ -329,13 +332,15 @@ Resets
        value (see *Order where requests meet* for a ``PERF_CLEAR`` write that it cuts).
 
 Both resets take effect two cycles of their own clock after the pin falls and end two cycles after
-it rises: for a pin first sampled low at rising edge k, the domain is in reset from edge k + 2.
-Core registers read over APB answer with ``apb_pslverr`` until the APB side has seen the core
-reset end, which takes up to three ``apb_pclk`` cycles after the core's own release, and the
-configuration is then copied to the core before any other core access completes. From the cycle in which the core reset takes effect until the cycle after it ends,
-``in_ready``, ``out_valid`` and ``key_credit`` are 0, ``key_receiver_up`` is 0, and no transfer is
-accepted. The clock of each domain must run during its reset. The minimum lengths cover the two
-synchronizer cycles, the clock gates' latch cycle and the handshake between the clocks.
+it rises. For a pin first sampled low at rising edge k and first sampled high again at edge j, the
+domain is in reset at edges k + 2 to j + 1 and runs again from edge j + 2. Core registers read over
+APB answer with ``apb_pslverr`` until the APB side has seen the core reset end, which takes up to
+three ``apb_pclk`` cycles after the core's own release, and the configuration is then copied to the
+core before any other core access completes. For the core reset, ``in_ready``, ``out_valid``,
+``key_credit`` and ``key_receiver_up`` are 0 from edge k + 1 to edge j + 2, so no transfer happens
+at edges k + 2 to j + 2. The clock of each domain must run during its reset. The minimum lengths
+cover the two synchronizer cycles, the clock gates' latch cycle and the handshake between the
+clocks.
 
 Order where requests meet
 =========================
@@ -359,8 +364,9 @@ Order where requests meet
      - ``ENABLE`` acts at a slot boundary and ``STEPS`` at the next batch, once the copy is in
        force (see *APB registers*)
    * - word with ``in_first`` while a copy of ``STEPS`` is under way
-     - the order is free up to the bound under *APB registers*: the batch takes the old or the new
-       ``STEPS``, and the new one after it
+     - the order is free up to the bound under *APB registers*. The batch takes the old or the new
+       ``STEPS`` and the batches after it the new one, so a host that changes ``STEPS`` sends the
+       next batch's first word only after a core register read that follows the write
    * - writes to ``CTRL`` or ``STEPS`` faster than the copies
      - merged; the last values written reach the core
    * - key word during a core reset
