@@ -175,7 +175,10 @@ ports are kept unchanged by every later repair.
      - ``5_detail_route.def``
      - ``5_eco.def`` and its parasitics, after one or two rounds of the block's repairs with the
        changed nets routed again; where the second round ends worse on setup or breaks hold,
-       the stage keeps the first round's layout and figures
+       the stage puts back the first round's layout, router report and figures from their
+       copies (``5_eco_round1.def``, ``5_eco_round1.spef``, ``reports/eco_round1_drc.rpt``,
+       ``reports/eco_round1_summary.rpt``), and ``eco_summary.rpt`` then reads
+       ``eco_rounds 2 (the second dropped)``
    * - ``final``
      - ``final.tcl``, ``gds_merge.py``
      - ``5_eco.def``
@@ -578,8 +581,8 @@ calls ``$(MAKE)`` even with ``-n``.
    * - ``check-flow``
      - a constraint that matches nothing, an unconstrained endpoint, an illegal placement, a
        macro not fixed in a legal orientation inside the core, an unconnected supply pin, an
-       unrouted net, and a router violation or negative slack in either mode at either corner
-       unless the pending list names it
+       unrouted net, a router report that is not the kept ECO round's, and a router violation
+       or negative slack in either mode at either corner unless the pending list names it
      - every block
    * - ``check-sources``
      - IR feed points of the sign-off configuration that differ from those of the final straps
@@ -613,6 +616,14 @@ calls ``$(MAKE)`` even with ``-n``.
      - power, IR or hold figures missing from the last whole sign-off run, or negative hold
        slack at FF
      - every block
+
+The final stage and ``check-flow`` count the router's violations from ``eco_drc.rpt``, which the
+ECO stage writes in every round. Where its summary says that the second round was dropped, the
+gate therefore requires ``eco_drc.rpt`` to equal the first round's copy, ``eco_round1_drc.rpt``,
+and counts a miss where they differ. It fails as unable to read its inputs when that copy is
+missing, or when the copy is there and the summary has no ``eco_rounds``. The functional ECO
+stage keeps every route that it makes, so its summary has no ``eco_rounds`` and its last report
+is read as it stands.
 
 ``check-floorplan``, ``check-route`` and ``scan-shift`` hold the figures of ``pbs_core``, which
 the specification gives for this block alone. A block that adopts the library keeps these checks

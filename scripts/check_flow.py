@@ -2,6 +2,7 @@
 """Gate on the final layout: constraints, macros, supplies, routes, router violations and slack."""
 
 import argparse
+import filecmp
 import os
 import re
 import sys
@@ -12,6 +13,7 @@ CORNERS = ["slow", "fast"]
 SLACKS = [f"{check}_wns_{corner}_ps" for corner in CORNERS for check in ("setup", "hold")]
 SESSION_KEYS = {"mode", "unconstrained_endpoints", "placement", "core", "macro", "supply_pins", "supply_unconnected",
                 "signal_nets", "unrouted_nets", "example", "end"} | set(SLACKS)
+DROPPED = "2 (the second dropped)"
 
 
 class Unreadable(Exception):
@@ -49,14 +51,17 @@ def read_pending(path):
     return pending
 
 
-def read_summary(path):
+def read_summary(path, required):
     figures = {}
     for number, line in enumerate(open(path), 1):
         match = re.fullmatch(r"(\w+) (-?\d+(?:\.\d+)?|drt)", line.strip())
-        if not match:
+        if line.strip() == f"eco_rounds {DROPPED}":
+            figures["eco_rounds"] = DROPPED
+        elif match:
+            figures[match.group(1)] = match.group(2)
+        else:
             raise Unreadable(f"{path} line {number}: {line.strip()!r}")
-        figures[match.group(1)] = match.group(2)
-    missing = [key for key in SLACKS + ["router_violations"] if key not in figures]
+    missing = [key for key in required if key not in figures]
     if missing:
         raise Unreadable(f"{path} has no {', '.join(missing)}")
     return figures
@@ -127,6 +132,26 @@ def check_slack(gate, label, figures, key):
                else "negative " + ", ".join(negative), key)
 
 
+def check_router_report(gate, reports, violations):
+    """Where the ECO stage took its second round back, the report that the gate reads must be the first round's."""
+    rounds = read_summary(os.path.join(reports, "eco_summary.rpt"), []).get("eco_rounds")
+    first = os.path.join(reports, "eco_round1_drc.rpt")
+    if rounds == DROPPED:
+        if not os.path.exists(first):
+            raise Unreadable(f"eco_summary.rpt says that the second round was dropped, and {first} is missing")
+        same = filecmp.cmp(os.path.join(reports, "eco_drc.rpt"), first, shallow=False)
+        gate.check("router report", same,
+                   f"eco_rounds {rounds}, eco_drc.rpt " + ("equals" if same else "differs from")
+                   + f" eco_round1_drc.rpt, the kept round's ({count_router_violations(first)} violations in round 1,"
+                   + f" {violations} in eco_drc.rpt)")
+    elif rounds is None and os.path.exists(first):
+        raise Unreadable("eco_summary.rpt has no eco_rounds, though eco_round1_drc.rpt shows a second round")
+    else:
+        gate.check("router report", True,
+                   f"eco_rounds {rounds}, eco_drc.rpt is the last round's" if rounds
+                   else "no eco_rounds, eco_drc.rpt is the last route's")
+
+
 def check_macros(gate, session, path):
     core = [float(value) for value in session["core"].split()]
     wrong = []
@@ -167,7 +192,7 @@ def main():
     reports = os.path.join(args.stage_dir, "reports")
     try:
         gate = Gate(read_pending(args.pending))
-        summary = read_summary(os.path.join(reports, "final_summary.rpt"))
+        summary = read_summary(os.path.join(reports, "final_summary.rpt"), SLACKS + ["router_violations"])
         violations = count_router_violations(os.path.join(reports, "eco_drc.rpt"))
         sessions = [(path, read_session(path)) for path in args.session]
         logs = [os.path.join(args.stage_dir, f"{stage}.log") for stage in args.logs]
@@ -203,6 +228,7 @@ def main():
         gate.check("routes", nets > 0 and unrouted == 0,
                    f"{unrouted} of {nets} signal nets without wires" + examples(func, "unrouted"))
 
+        check_router_report(gate, reports, violations)
         stated = int(float(summary["router_violations"]))
         gate.check("router violations", violations == 0 and stated == 0,
                    f"{violations} in eco_drc.rpt, {stated} in final_summary.rpt", routing_key)
