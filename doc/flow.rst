@@ -581,8 +581,9 @@ calls ``$(MAKE)`` even with ``-n``.
    * - ``check-flow``
      - a constraint that matches nothing, an unconstrained endpoint, an illegal placement, a
        macro not fixed in a legal orientation inside the core, an unconnected supply pin, an
-       unrouted net, a router report that is not the kept ECO round's, and a router violation
-       or negative slack in either mode at either corner unless the pending list names it
+       unrouted net, SLVT cells above 25% of the standard cells, a router report that is not
+       the kept ECO round's, and a router violation or negative slack in either mode at either
+       corner unless the pending list names it
      - every block
    * - ``check-sources``
      - IR feed points of the sign-off configuration that differ from those of the final straps
@@ -616,6 +617,11 @@ calls ``$(MAKE)`` even with ``-n``.
      - power, IR or hold figures missing from the last whole sign-off run, or negative hold
        slack at FF
      - every block
+
+The gate counts the cells of the final layout in its own session in mode ``func``. Like the
+stage summaries, it leaves out macros, taps, fill and decaps, and it takes a cell as SLVT when its
+master is of the kit's SLVT library (``*_ASAP7_75t_SL``). The limit is the die's leakage budget
+from the requirements, and a miss can be listed in the pending list under ``slvt_share``.
 
 The final stage and ``check-flow`` count the router's violations from ``eco_drc.rpt``, which the
 ECO stage writes in every round. Where its summary says that the second round was dropped, the

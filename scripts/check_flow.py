@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Gate on the final layout: constraints, macros, supplies, routes, router violations and slack."""
+"""Gate on the final layout: constraints, macros, supplies, routes, SLVT share, router violations and slack."""
 
 import argparse
 import filecmp
@@ -12,7 +12,8 @@ STAGE_LOGS = ["floorplan", "scan_swap", "global_place", "scan_stitch", "detail_p
 CORNERS = ["slow", "fast"]
 SLACKS = [f"{check}_wns_{corner}_ps" for corner in CORNERS for check in ("setup", "hold")]
 SESSION_KEYS = {"mode", "unconstrained_endpoints", "placement", "core", "macro", "supply_pins", "supply_unconnected",
-                "signal_nets", "unrouted_nets", "example", "end"} | set(SLACKS)
+                "signal_nets", "unrouted_nets", "cells", "slvt_cells", "example", "end"} | set(SLACKS)
+SLVT_LIMIT_PCT = 25
 DROPPED = "2 (the second dropped)"
 
 
@@ -152,6 +153,17 @@ def check_router_report(gate, reports, violations):
                    else "no eco_rounds, eco_drc.rpt is the last route's")
 
 
+def check_slvt(gate, session, path, key):
+    cells = int(number(session, "cells", path))
+    slvt = int(number(session, "slvt_cells", path))
+    if cells <= 0:
+        raise Unreadable(f"{path} counts no standard cells")
+    allowed = cells * SLVT_LIMIT_PCT // 100
+    gate.check("SLVT share", slvt <= allowed,
+               f"{slvt:,} of {cells:,} cells SLVT ({100.0 * slvt / cells:.2f}%), at most {allowed:,} ({SLVT_LIMIT_PCT}%)",
+               key)
+
+
 def check_macros(gate, session, path):
     core = [float(value) for value in session["core"].split()]
     wrong = []
@@ -202,6 +214,7 @@ def main():
 
         slack_key = f"{args.design}:slack"
         routing_key = f"{args.design}:routing"
+        slvt_key = "slvt_share"
 
         check_logs(gate, logs, args.unmatched)
 
@@ -227,6 +240,8 @@ def main():
         unrouted = int(number(func, "unrouted_nets", func_path))
         gate.check("routes", nets > 0 and unrouted == 0,
                    f"{unrouted} of {nets} signal nets without wires" + examples(func, "unrouted"))
+
+        check_slvt(gate, func, func_path, slvt_key)
 
         check_router_report(gate, reports, violations)
         stated = int(float(summary["router_violations"]))

@@ -119,5 +119,21 @@ foreach name [lrange $unrouted 0 9] {
   puts $report "example unrouted $name"
 }
 
+# standard cells and SLVT cells, without macros, taps, fill and decaps, as the stage summaries count them
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+puts $report "cells $cells"
+puts $report "slvt_cells $slvt_cells"
+
 puts $report "end"
 close $report
