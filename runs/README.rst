@@ -281,3 +281,13 @@ Area is standard-cell area without macros.
      - +10.9 at FF (sign-off +10.4)
      - the release's; the ECO routes 1,411 nets again
      - 0 router violations; routing, DRC deck (stock classes only) and LVS pass
+   * - `flow gate: a dropped ECO round's router report and the SLVT share <r27_gate_checks.rst>`_
+     - 8c53300 (layouts)
+     - release 1.0's and ECO 1's final layouts, flow gate with its two new checks
+     - 224,551 (ECO 1: 225,212)
+     - 29,897
+     - +3.3
+     - 0
+     - +10.9 at FF
+     -
+     - 0 router violations
