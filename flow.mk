@@ -380,8 +380,11 @@ pin-table: $(STAGE_DIR)/6_final.def
 # changed modules. The patched sources are a copy under the ECO's own build folder, which then
 # holds the ECO's synthesis, layout, views and checks under the same names as a full build, so
 # that every check of the flow runs on it by a second make with BUILD set to that folder.
+# An ECO on the layout of an earlier one names it in ECO_BASE, and starts from its layout and
+# its patched netlist; its patches then include the earlier ones.
 ifdef ECO
 ECO_DIR := eco/$(ECO)
+ECO_BASE :=
 include $(ECO_DIR)/eco.mk
 ECO_BUILD := $(BUILD)/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
@@ -389,7 +392,21 @@ ECO_SYNTH_DIR := $(ECO_BUILD)/synth/$(DESIGN)
 ECO_PATCH_DIR := $(ECO_BUILD)/patch
 ECO_STAGE_DIR := $(ECO_BUILD)/flow/$(DESIGN)
 ECO_SOURCES := $(shell find rtl tb -type f | sort)
-.PHONY: eco eco-src eco-synth eco-patch eco-place
+.PHONY: eco eco-src eco-synth eco-patch eco-place eco-base
+
+ifeq ($(ECO_BASE),)
+ECO_START_DIR := $(STAGE_DIR)
+ECO_OLD_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+ECO_OLD_REGISTERS := $(SYNTH_DIR)/reports/registers.tsv
+else
+ECO_START_DIR := $(BUILD)/$(ECO_BASE)/flow/$(DESIGN)
+ECO_OLD_NETLIST := $(BUILD)/$(ECO_BASE)/patch/patched_synth.v
+ECO_OLD_REGISTERS := $(BUILD)/$(ECO_BASE)/patch/patched_registers.tsv
+eco-base:
+	$(MAKE) --no-print-directory ECO=$(ECO_BASE) eco
+
+$(ECO_START_DIR)/6_final.def $(ECO_OLD_NETLIST) $(ECO_OLD_REGISTERS): eco-base ;
+endif
 
 # the release's sources with the ECO's patches
 eco-src: $(ECO_SRC)/.applied
@@ -409,12 +426,12 @@ eco-synth: $(ECO_SRC)/.applied $(TECH_DIR)/kit.tcl
 
 # the changed endpoints and the cones to copy, with the proof that the rest is unchanged
 eco-patch: $(ECO_PATCH_DIR)/eco_patch.tcl
-ECO_PATCH_ARGS = --old $(SYNTH_DIR)/$(DESIGN).v --old-registers $(SYNTH_DIR)/reports/registers.tsv \
+ECO_PATCH_ARGS = --old $(ECO_OLD_NETLIST) --old-registers $(ECO_OLD_REGISTERS) \
 	--new $(ECO_SYNTH_DIR)/$(DESIGN).v --new-registers $(ECO_SYNTH_DIR)/reports/registers.tsv \
 	--libs $(TECH_DIR)/synthesis_libs.txt --scope $(ECO_SCOPE) --prefix $(ECO)_
 
-$(ECO_PATCH_DIR)/.sum: $(SYNTH_DIR)/$(DESIGN).v eco-synth FORCE
-	$(call checksums,$(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/reports/registers.tsv $(ECO_SYNTH_DIR)/$(DESIGN).v \
+$(ECO_PATCH_DIR)/.sum: $(ECO_OLD_NETLIST) $(ECO_OLD_REGISTERS) eco-synth FORCE
+	$(call checksums,$(ECO_OLD_NETLIST) $(ECO_OLD_REGISTERS) $(ECO_SYNTH_DIR)/$(DESIGN).v \
 	$(ECO_SYNTH_DIR)/reports/registers.tsv flow/lib/eco_patch.py $(ECO_PROVE_SCRIPT),$(ECO_SCOPE))
 
 $(ECO_PATCH_DIR)/eco_patch.tcl: $(ECO_PATCH_DIR)/.sum
@@ -422,18 +439,19 @@ $(ECO_PATCH_DIR)/eco_patch.tcl: $(ECO_PATCH_DIR)/.sum
 	$(ECO_PROVE) --cones $(ECO_PATCH_DIR)/cones --libs $(TECH_DIR)/synthesis_libs.txt --out $(ECO_PATCH_DIR)/prove \
 	--differ $(ECO_PATCH_DIR)/differ.txt
 	$(PYTHON) flow/lib/eco_patch.py $(ECO_PATCH_ARGS) --differ $(ECO_PATCH_DIR)/differ.txt --patch $@ \
-	--report $(ECO_PATCH_DIR)/eco_patch.json --netlist $(ECO_PATCH_DIR)/patched_synth.v
+	--report $(ECO_PATCH_DIR)/eco_patch.json --netlist $(ECO_PATCH_DIR)/patched_synth.v \
+	--netlist-registers $(ECO_PATCH_DIR)/patched_registers.tsv
 
 # the ECO stage on the released, routed and filled layout, through fill and extraction
 eco: $(ECO_STAGE_DIR)/6_final.gds
 
-$(ECO_STAGE_DIR)/.eco.sum: $(STAGE_DIR)/6_final.def $(ECO_PATCH_DIR)/eco_patch.tcl FORCE
-	$(call checksums,$(STAGE_DIR)/6_final.def $(ECO_PATCH_DIR)/eco_patch.tcl $(INIT_FILES) flow/lib/summary.tcl \
+$(ECO_STAGE_DIR)/.eco.sum: $(ECO_START_DIR)/6_final.def $(ECO_PATCH_DIR)/eco_patch.tcl FORCE
+	$(call checksums,$(ECO_START_DIR)/6_final.def $(ECO_PATCH_DIR)/eco_patch.tcl $(INIT_FILES) flow/lib/summary.tcl \
 	flow/lib/eco_functional.tcl $(BLOCK_DIR)/eco.tcl $(ECO_STAGE_FILES),)
 
 $(ECO_STAGE_DIR)/6_final.def: $(ECO_STAGE_DIR)/.eco.sum
 	@mkdir -p $(ECO_STAGE_DIR)
-	$(STAGE_ENV) STAGE_DIR=$(ECO_STAGE_DIR) ECO_START=$(STAGE_DIR)/6_final.def ECO_PATCH=$(ECO_PATCH_DIR)/eco_patch.tcl \
+	$(STAGE_ENV) STAGE_DIR=$(ECO_STAGE_DIR) ECO_START=$(ECO_START_DIR)/6_final.def ECO_PATCH=$(ECO_PATCH_DIR)/eco_patch.tcl \
 	/usr/bin/time -a -o $(ECO_STAGE_DIR)/run_times.log -f 'eco %e s %M kB' $(PNR) flow/lib/eco_functional.tcl \
 	> $(ECO_STAGE_DIR)/eco.log 2>&1 || { tail -20 $(ECO_STAGE_DIR)/eco.log; exit 1; }
 	@cat $(ECO_STAGE_DIR)/reports/eco_summary.rpt
@@ -452,12 +470,12 @@ ECO_FROZEN_TABLE := signoff/$(DESIGN)_$(ECO).frozen.toml
 ECO_FROZEN_KEEP := ports pins pin_order outline placement clock_tree
 .PHONY: eco-frozen-list check-eco-frozen
 eco-frozen-list: $(ECO_STAGE_DIR)/6_final.def
-	$(PYTHON) scripts/eco_frozen.py --cells $(ECO_STAGE_DIR)/reports/eco_cells.rpt --start $(STAGE_DIR)/6_final.def \
+	$(PYTHON) scripts/eco_frozen.py --cells $(ECO_STAGE_DIR)/reports/eco_cells.rpt --start $(ECO_START_DIR)/6_final.def \
 	--keep $(ECO_FROZEN_KEEP) --out $(ECO_FROZEN_TABLE)
 
 check-eco-frozen: $(ECO_STAGE_DIR)/6_final.def
 	@mkdir -p $(ECO_BUILD)/own_checks
-	$(PYTHON) scripts/eco_frozen.py --cells $(ECO_STAGE_DIR)/reports/eco_cells.rpt --start $(STAGE_DIR)/6_final.def \
+	$(PYTHON) scripts/eco_frozen.py --cells $(ECO_STAGE_DIR)/reports/eco_cells.rpt --start $(ECO_START_DIR)/6_final.def \
 	--keep $(ECO_FROZEN_KEEP) --out $(ECO_BUILD)/own_checks/frozen.toml
 	diff $(ECO_FROZEN_TABLE) $(ECO_BUILD)/own_checks/frozen.toml
 

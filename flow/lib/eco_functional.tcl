@@ -244,10 +244,28 @@ proc lock_start {start} {
 }
 
 proc release_start {start held} {
+  global removed
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
   set cells [lindex $start 0]
+
+  # a repair can give a new cell the name of a start cell that the patch removed; it is renamed,
+  # so that no name stands for two cells
+  set gone [dict create]
+  foreach cell $removed {
+    dict set gone [lindex $cell 0] 1
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $gone $name]} {
+      set serial 1
+      while {[[ord::get_db_block] findInst ${name}_eco$serial] ne "NULL"} {
+        incr serial
+      }
+      $inst rename ${name}_eco$serial
+    }
+  }
   set moved {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -370,6 +388,7 @@ set eco_sources {}
 set eco_cells {}
 set eco_registers {}
 set eco_endpoints {}
+set eco_dead_registers {}
 source $::env(ECO_PATCH)
 
 set patch_nets [dict create]
@@ -543,46 +562,104 @@ proc removable {inst} {
   expr {$outputs > 0}
 }
 
+proc sweep {frontier reason} {
+  global block removed
+  while {[llength $frontier]} {
+    set net [$block findNet [lindex $frontier end]]
+    set frontier [lrange $frontier 0 end-1]
+    if {$net eq "NULL" || [llength [loads_of $net]] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    set inst [$driver getInst]
+    if {![removable $inst]} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net eq "NULL" || [$pin_net isSpecial]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        odb::dbNet_destroy $pin_net
+      } else {
+        lappend inputs [$pin_net getName]
+      }
+    }
+    lappend removed [list [plain_name [$inst getName]] [[$inst getMaster] getName] $reason]
+    odb::dbInst_destroy $inst
+    lappend frontier {*}$inputs
+  }
+}
+
 set removed {}
-set frontier $unloaded
-while {[llength $frontier]} {
-  set net [$block findNet [lindex $frontier end]]
-  set frontier [lrange $frontier 0 end-1]
-  if {$net eq "NULL" || [llength [loads_of $net]] || [llength [$net getBTerms]]} {
-    continue
+sweep $unloaded "drove no load once the patch moved its endpoints"
+puts "eco_functional: [llength $removed] cells removed that drove nothing after the patch"
+
+# Registers that the change removes. Their inputs are cut first and the gates that fed only
+# them are swept, so that their outputs are left on the shift path alone; its loads then move to
+# the register's own scan input, which joins the chain across it.
+set dead_inputs {}
+foreach name $eco_dead_registers {
+  foreach iterm [[find_inst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getIoType] eq "OUTPUT"
+        || [[$iterm getMTerm] getName] in {SI SE CLK}} {
+      continue
+    }
+    $iterm disconnect
+    lappend dead_inputs [$net getName]
   }
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    odb::dbNet_destroy $net
-    continue
+}
+set before [llength $removed]
+sweep $dead_inputs "fed only a register that the change removes"
+set dead_gates [expr {[llength $removed] - $before}]
+foreach name $eco_dead_registers {
+  set inst [find_inst $name]
+  set scan_in NULL
+  set scan_pin [$inst findITerm SI]
+  if {$scan_pin ne "NULL" && $scan_pin ne ""} {
+    set scan_in [$scan_pin getNet]
   }
-  set inst [$driver getInst]
-  if {![removable $inst]} {
-    continue
-  }
-  set inputs {}
   foreach iterm [$inst getITerms] {
-    set pin_net [$iterm getNet]
-    if {$pin_net eq "NULL" || [$pin_net isSpecial]} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
     if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-      odb::dbNet_destroy $pin_net
+      foreach load [loads_of $net] {
+        set load_inst [$load getInst]
+        lassign [cell_kind [[$load_inst getMaster] getName]] buffer inverter
+        if {[[$load getMTerm] getName] ne "SI" && !$buffer && !$inverter} {
+          error "eco_functional: removed register $name still drives [$load_inst getName]/[[$load getMTerm] getName]"
+        }
+        if {$scan_in eq "NULL"} {
+          error "eco_functional: removed register $name drives a shift path but has no scan input"
+        }
+        $load disconnect
+        $load connect $scan_in
+      }
+      $iterm disconnect
+      odb::dbNet_destroy $net
     } else {
-      lappend inputs [$pin_net getName]
+      $iterm disconnect
     }
   }
-  lappend removed [list [plain_name [$inst getName]] [[$inst getMaster] getName]]
+  lappend removed [list [plain_name [$inst getName]] [[$inst getMaster] getName] "register that the change removes"]
   odb::dbInst_destroy $inst
-  lappend frontier {*}$inputs
 }
 global_connect
-puts "eco_functional: [llength $removed] cells removed that drove nothing after the patch"
+puts "eco_functional: [llength $eco_dead_registers] registers removed, and $dead_gates gates that fed only them"
 
 set table [open $reports/eco_removed_cells.rpt w]
 puts $table "cell\tmaster\treason"
 foreach cell $removed {
-  puts $table "[join $cell \t]\tdrove no load once the patch moved its endpoints"
+  puts $table [join $cell \t]
 }
 close $table
 
@@ -800,6 +877,7 @@ if {[llength $registers]} {
   puts $scan_report "chain\tflop\tafter\tbefore\tadded_wire_um\tbuffers"
   set scan_buffer [$db findMaster [lindex $clock_tree_buffers 0]]
   set scan_buffers 0
+  set scan_serial 0
   dict for {name choice} $assigned {
     set k [lindex $choice 0]
     set inst [$block findInst $name]
@@ -809,7 +887,13 @@ if {[llength $registers]} {
     set after_place [lindex $chain_places $k $link+1]
     set scan_in [[$block findInst [lindex $order $link+1]] findITerm SI]
     set old [$scan_in getNet]
-    set before_place [center [[driver_of $old] getInst]]
+    set driver [driver_of $old]
+    if {$driver eq "NULL"} {
+      # the scan input port itself, where a removed register led the chain
+      set before_place [lindex $chain_places $k $link]
+    } else {
+      set before_place [center [$driver getInst]]
+    }
     $scan_in disconnect
     set output [$inst findITerm QN]
     if {[$output getNet] eq "NULL"} {
@@ -821,8 +905,11 @@ if {[llength $registers]} {
       if {$far > $max_wire_length} {
         incr scan_buffers
         incr buffered
-        set buffer [odb::dbInst_create $block $scan_buffer eco_scan_buffer_$scan_buffers]
-        set buffer_net [odb::dbNet_create $block eco_scan_buffer_${scan_buffers}_out]
+        # the numbers go on after the buffers of an earlier ECO
+        while {[$block findInst eco_scan_buffer_[incr scan_serial]] ne "NULL"
+               || [lsearch -exact -index 0 $removed eco_scan_buffer_$scan_serial] >= 0} {}
+        set buffer [odb::dbInst_create $block $scan_buffer eco_scan_buffer_$scan_serial]
+        set buffer_net [odb::dbNet_create $block eco_scan_buffer_${scan_serial}_out]
         [$buffer findITerm A] connect $driver_net
         [$buffer findITerm Y] connect $buffer_net
         $buffer setLocation {*}$driver_place
@@ -942,7 +1029,7 @@ foreach inst [$block getInsts] {
   puts $table "[plain_name $name]\t$master\tadded ($kind)"
 }
 foreach cell $removed {
-  puts $table "[join $cell \t]\tremoved"
+  puts $table "[join [lrange $cell 0 1] \t]\tremoved"
 }
 close $table
 

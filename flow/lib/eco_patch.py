@@ -9,7 +9,9 @@ signature down to register outputs, macro outputs, ports and constants, with buf
 and inverter pairs cancelled. An endpoint inside the changed modules whose signature differs is
 rebuilt from the new netlist; endpoints outside them are left as built, and the equivalence check
 of the final netlist against the new one is what proves that choice. New registers bring their own
-cones. The result is a Tcl data file for the layout's ECO stage and a JSON report.
+cones. Registers that the change removes are left without their endpoints, and the layout's ECO
+stage takes them out with the gates that fed only them. The result is a Tcl data file for the
+layout's ECO stage and a JSON report.
 """
 
 import argparse
@@ -252,6 +254,28 @@ class Design:
             return ("register", self.registers[name][0], pin)
         return ("instance", name, pin)
 
+    def reads(self, net, instances):
+        """Whether the cone of a net reaches one of the given boundary instances."""
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = self.driver.get(current)
+            if driver is None or driver[0] == "port":
+                continue
+            name = driver[1]
+            if name in instances:
+                return True
+            if self.is_boundary(name):
+                continue
+            master, connections = self.instances[name]
+            pins = self.pins_of(master)
+            stack.extend(net for pin, net in connections.items() if pins[pin]["direction"] == "input")
+        return False
+
     def endpoints(self):
         found = {}
         for name, (master, connections) in self.instances.items():
@@ -334,10 +358,16 @@ class Signatures:
         return key[1] if key[0] == "not" else None
 
 
-def write_patched_netlist(path, out, old, sources, copied, registers, endpoints):
+def write_patched_netlist(path, out, old, sources, copied, registers, endpoints, dead):
     """The release's synthesized netlist with the same edits as the layout: new cones and
-    registers, changed endpoints reconnected. The old gates stay, unloaded."""
+    registers, changed endpoints reconnected, removed registers taken out. The old gates stay,
+    unloaded."""
     text = open(path).read()
+    for instance in dead:
+        start = text.index(f"\\{instance} ")
+        start = text.rindex("\n", 0, start) + 1
+        end = text.index(");", start) + 2
+        text = text[:start] + text[end:].lstrip(" ").removeprefix("\n")
     bound = {}
     for net, source in sources.items():
         if source[0] == "port":
@@ -349,16 +379,39 @@ def write_patched_netlist(path, out, old, sources, copied, registers, endpoints)
         net = bound.get(net, net)
         return net if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", net) else f"\\{net} "
 
+    by_instance = defaultdict(dict)
     for instance, pin, net in endpoints:
+        by_instance[instance][pin] = net
+    for instance, pins in by_instance.items():
         start = text.index(f"\\{instance} ")
         end = text.index(");", start)
         statement = text[start:end]
-        old_net = old.instances[instance][1][pin]
-        pattern = re.compile(r"\." + pin + r"\(\s*" + re.escape(name(old_net)).replace("\\ ", "\\s*") + r"\s*\)")
-        changed, count = pattern.subn(f".{pin}({name(net)})", statement)
-        if count != 1:
-            raise SystemExit(f"eco_patch: pin {pin} of {instance} not found in {path}")
-        text = text[:start] + changed + text[end:]
+        master, connections = old.instances[instance]
+        buses = old.cells[master].get("buses", {})
+        for pin, net in pins.items():
+            bit = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+            if bit and bit.group(1) in buses:
+                # a bus pin is written again whole, as a concatenation from its highest bit
+                base = bit.group(1)
+                high, low = buses[base]
+                step = -1 if high >= low else 1
+                nets = [pins.get(f"{base}[{index}]", connections[f"{base}[{index}]"]) for index in range(high, low + step, step)]
+                opening = re.search(r"\." + base + r"\(", statement)
+                if not opening:
+                    raise SystemExit(f"eco_patch: pin {base} of {instance} not found in {path}")
+                depth = 1
+                position = opening.end()
+                while depth:
+                    depth += {"(": 1, ")": -1}.get(statement[position], 0)
+                    position += 1
+                statement = statement[:opening.start()] + f".{base}({{{', '.join(name(each) for each in nets)}}})" + statement[position:]
+                continue
+            old_net = connections[pin]
+            pattern = re.compile(r"\." + pin + r"\(\s*" + re.escape(name(old_net)).replace("\\ ", "\\s*") + r"\s*\)")
+            statement, count = pattern.subn(f".{pin}({name(net)})", statement)
+            if count != 1:
+                raise SystemExit(f"eco_patch: pin {pin} of {instance} not found in {path}")
+        text = text[:start] + statement + text[end:]
 
     wires = set()
     lines = []
@@ -463,6 +516,7 @@ def main():
     parser.add_argument("--patch", help="Tcl data file for the layout's ECO stage")
     parser.add_argument("--report", help="JSON report")
     parser.add_argument("--netlist", help="the release's synthesized netlist with the patch applied, for the equivalence proofs")
+    parser.add_argument("--netlist-registers", help="the register record of --netlist")
     args = parser.parse_args()
     if bool(args.cones) == bool(args.patch):
         parser.error("give either --cones or --patch")
@@ -479,8 +533,10 @@ def main():
     old_by_source = {source: (instance, pin, polarity) for instance, (source, pin, polarity) in old.registers.items()}
     new_by_source = {source: (instance, pin, polarity) for instance, (source, pin, polarity) in new.registers.items()}
     removed = sorted(set(old_by_source) - set(new_by_source))
-    if removed:
-        raise SystemExit(f"eco_patch: registers that the change removes are not supported: {removed[:10]}")
+    outside = [source for source in removed if not any(source.startswith(prefix) for prefix in args.scope)]
+    if outside:
+        raise SystemExit(f"eco_patch: registers removed outside the scope: {outside[:10]}")
+    dead = sorted(old_by_source[source][0] for source in removed)
     for source, (instance, pin, polarity) in new_by_source.items():
         if source in old_by_source and old_by_source[source][1:] != (pin, polarity):
             raise SystemExit(f"eco_patch: register {source} changes its output from {old_by_source[source][1:]} to {(pin, polarity)}")
@@ -493,8 +549,9 @@ def main():
     old_endpoints = old.endpoints()
     new_endpoints = new.endpoints()
 
+    # registers, macros and clock gates of the changed modules
     def in_scope(key):
-        return key[0] == "register" and any(key[1].startswith(prefix) for prefix in args.scope)
+        return key[0] in ("register", "instance") and any(key[1].startswith(prefix) for prefix in args.scope)
 
     changed = []
     restructured = 0
@@ -520,12 +577,21 @@ def main():
         raise SystemExit(f"eco_patch: {args.differ} names endpoints that were not compared: {unknown[:5]}")
     same_function = len(changed) - len(found)
     changed = [key for key in changed if endpoint_name(key) in found]
-    missing = sorted(str(key) for key in set(old_endpoints) - set(new_endpoints))
+
+    # an endpoint whose built cone reads a removed register is rebuilt even where its function is
+    # unchanged, so that the register can go
+    held = []
+    for key, (name, pin, net) in sorted(old_endpoints.items(), key=lambda item: str(item[0])):
+        if key in changed or (key[0] == "register" and key[1] in removed) or not old.reads(net, set(dead)):
+            continue
+        if not in_scope(key):
+            raise SystemExit(f"eco_patch: endpoint {key} outside the scope reads a register that the change removes")
+        held.append(key)
+    changed += held
+    missing = sorted(str(key) for key in set(old_endpoints) - set(new_endpoints)
+                     if not (key[0] == "register" and key[1] in removed))
     if missing:
         raise SystemExit(f"eco_patch: endpoints that the change removes are not supported: {missing[:10]}")
-    for key in changed:
-        if key[0] != "register":
-            raise SystemExit(f"eco_patch: a changed endpoint that is not a register input is not supported: {key}")
 
     # cones to copy from the new netlist, down to sources; buffers are passed through
     new_register_instances = {new_by_source[source][0] for source in added}
@@ -632,7 +698,9 @@ def main():
     endpoints = []
     for key in changed:
         name, pin, net = new_endpoints[key]
-        old_instance = old_by_source[key[1]][0]
+        old_instance = old_by_source[key[1]][0] if key[0] == "register" else key[1]
+        if old_instance not in old.instances:
+            raise SystemExit(f"eco_patch: changed endpoint {key} has no instance in the release")
         endpoints.append((old_instance, pin, resolve(net)))
 
     def quote(word):
@@ -654,10 +722,23 @@ def main():
         patch.write("}\nset eco_endpoints {\n")
         for instance, pin, net in endpoints:
             patch.write(f"  {{{quote(instance)} {pin} {net}}}\n")
+        patch.write("}\nset eco_dead_registers {\n")
+        for instance in dead:
+            patch.write(f"  {quote(instance)}\n")
         patch.write("}\n")
 
     if args.netlist:
-        write_patched_netlist(args.old, args.netlist, old, sources, copied, registers, endpoints)
+        write_patched_netlist(args.old, args.netlist, old, sources, copied, registers, endpoints, dead)
+    if args.netlist_registers:
+        with open(args.netlist_registers, "w") as record:
+            record.write(f"# generated by flow/lib/eco_patch.py: the register record of {args.netlist}\n")
+            for path, keep in ((args.old_registers, lambda source: source not in removed),
+                               (args.new_registers, lambda source: source in added)):
+                for line in open(path):
+                    fields = line.rstrip("\n").split("\t")
+                    if line.startswith("#") or len(fields) < 5 or fields[1] != "kept" or not keep(fields[0]):
+                        continue
+                    record.write(line if line.endswith("\n") else line + "\n")
 
     by_master = defaultdict(int)
     for _, master, _ in copied.values():
@@ -668,8 +749,11 @@ def main():
         "changed": [endpoint_name(key) for key in changed],
         "restructured_outside_scope": restructured,
         "restructured_in_scope_proved_equal": same_function,
+        "rebuilt_for_removed_registers": len(held),
         "registers_added": len(added),
         "added": added,
+        "registers_removed": len(removed),
+        "removed": removed,
         "cells_copied": len(copied),
         "cells_by_master": dict(sorted(by_master.items())),
         "sources": len(sources),
@@ -677,7 +761,7 @@ def main():
     }
     with open(args.report, "w") as handle:
         json.dump(report, handle, indent=1)
-    print(f"eco_patch: {len(changed)} changed endpoints, {len(added)} new registers, {len(copied)} cells to add, "
+    print(f"eco_patch: {len(changed)} changed endpoints, {len(added)} new registers, {len(removed)} removed, {len(copied)} cells to add, "
           f"{len(sources)} sources; {restructured} endpoints outside the scope differ only in structure")
 
 
