@@ -1,0 +1,18 @@
+# ECO 2: configuration after both resets, key order across STEPS changes and one first stage for
+# the core reset, on the layout of release 1.1
+ECO_BASE := eco1
+ECO_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco2/rtl.patch eco/eco2/tb.patch
+ECO_DESIGN_JSON := eco/eco2/design.json
+
+# The patch changes the register block, the key port, the sequencer and the ports' reset stage;
+# in the top level it only rewires the key index signals and the reset stages between them.
+ECO_SCOPE := u_apb_regs. u_key_port. u_sequencer. u_core_reset_sync_ports.
+
+# the block's part of the ECO stage
+ECO_STAGE_FILES :=
+
+# gates of release 1.1 that compute a net of the new cones serve it, rather than a copy
+ECO_REUSE := yes
+
+# runs of the patched bench that look inside the core (make eco-own-bench)
+ECO_OWN_RUNS := reset_ports
