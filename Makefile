@@ -11,15 +11,17 @@ LANES ?= 2
 SYNTH_PARAMETERS = LANES=$(LANES)
 DESIGN_JSON ?= design.json
 
-# Release 1.1 is release 1.0's layout with ECO 1 (eco/eco1/README.rst).
-ECO ?= eco1
+# Release 1.1 is release 1.0's layout with ECO 1 (eco/eco1/README.rst), and release 1.2 is
+# release 1.1's layout with ECO 2 (eco/eco2/README.rst).
+ECO ?= eco2
 ECO_CONFIG := signoff/$(TOP)_$(ECO).toml
 
-.PHONY: help model-test cases bench toggle-coverage toggle-report xcheck formal signoff-function early check-flow equiv signoff signoff-1.0 eco1 eco-signoff-function ci clean
+.PHONY: help model-test cases bench toggle-coverage toggle-report xcheck formal signoff-function early check-flow equiv signoff signoff-1.0 signoff-1.1 eco1 eco2 eco-signoff-function eco-own-bench ci clean
 
 help:
 	@echo "targets: model-test cases bench toggle-coverage formal synth floorplan place cts route final views early check-flow equiv scan-shift clock-skew check-model check-view-constraints check-abstract check-rc check-margins signoff-1.0"
-	@echo "ECO 1 (release 1.1): eco1 (the ECO through its GDS), eco-TARGET (a flow target in the ECO's folder, as eco-views), eco-signoff-function, signoff (release 1.1), ci"
+	@echo "ECO 2 (release 1.2, on ECO 1's layout): eco2 (the ECO through its GDS), eco-TARGET (a flow target in the ECO's folder, as eco-views), eco-signoff-function, eco-own-bench, signoff (release 1.2), ci"
+	@echo "earlier releases: eco1, signoff-1.1, signoff-1.0"
 
 # reference model and generated cases
 model-test:
@@ -118,7 +120,24 @@ signoff-function:
 eco-signoff-function: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(ECO)_function
 
-eco1: eco
+eco1:
+	$(MAKE) --no-print-directory ECO=eco1 eco
+
+eco2: eco
+
+# Bench runs of the patched bench that look inside the core, and so stand outside the sign-off
+# command's bench (eco/$(ECO)/eco.mk names them). The patched sources get a design description
+# of their own, without the define that leaves those runs out.
+ECO_OWN_DIR := $(BUILD)/$(ECO)/own_bench
+eco-own-bench: eco-src
+	test -n "$(ECO_OWN_RUNS)"
+	$(PYTHON) -c 'import json; d = json.load(open("$(ECO_DESIGN_JSON)")); p = "$(BUILD)/$(ECO)/src/"; \
+	  d = json.loads(json.dumps(d).replace(p, "")); d["bench"].pop("defines", None); \
+	  json.dump(d, open(p + "design.json", "w"), indent=2)'
+	ln -sfn $(CURDIR)/tests $(BUILD)/$(ECO)/src/tests
+	for lanes in 2 1; do \
+	  BENCH_OUT=$(CURDIR)/$(ECO_OWN_DIR)/lanes$$lanes BUILD_ARGS=-GLANES=$$lanes bash $(BUILD)/$(ECO)/src/tb/run.sh $(ECO_OWN_RUNS) || exit 1; \
+	done
 
 # constraints and taps on the placed layout, both modes
 early: $(BUILD)/flow/$(TOP)/4_detail_place.def
@@ -157,8 +176,8 @@ equiv: $(STAGE_DIR)/6_final.def
 SIGNOFF_JOBS ?= $(THREADS)
 OWN_CHECKS := check-sources xcheck formal check-floorplan check-tech check-route check-correlation check-rc check-margins \
 	check-flow equiv scan-shift clock-skew check-model check-view-constraints check-abstract
-ECO_OWN_CHECKS := check-eco-frozen eco-check-sources eco-xcheck formal eco-check-floorplan eco-check-tech eco-check-route eco-check-rc \
-	eco-check-flow eco-equiv eco-scan-shift eco-clock-skew eco-check-model eco-check-view-constraints eco-check-abstract
+ECO_OWN_CHECKS := check-eco-frozen eco-check-sources eco-xcheck formal eco-own-bench eco-check-floorplan eco-check-tech eco-check-route \
+	eco-check-rc eco-check-flow eco-equiv eco-scan-shift eco-clock-skew eco-check-model eco-check-view-constraints eco-check-abstract
 ECO_SIGNOFF_REPORT := $(BUILD)/signoff/$(TOP)_$(ECO)/report.json
 signoff: eco eco-views
 	@mkdir -p $(BUILD)/$(ECO)/own_checks
@@ -169,6 +188,10 @@ signoff: eco eco-views
 	echo "own checks ($(BUILD)/$(ECO)/own_checks/own_checks.log):"; cat $(BUILD)/$(ECO)/own_checks/own_checks.log; \
 	$(MAKE) --no-print-directory eco-power-report SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT) || { echo "MISS  power-report"; status=1; }; \
 	exit $$status
+
+# whole sign-off of release 1.1, as its release run made it
+signoff-1.1:
+	$(MAKE) --no-print-directory ECO=eco1 signoff
 
 # whole sign-off of release 1.0, as its release run made it
 OWN_LOG := $(BUILD)/own_checks/own_checks.log
@@ -182,12 +205,13 @@ signoff-1.0: final views
 	$(MAKE) --no-print-directory power-report || { echo "MISS  power-report"; status=1; }; \
 	exit $$status
 
-# What continuous integration runs: the function checks of both releases beside the layouts,
-# release 1.0's and then ECO 1's, each group in order of cost. Both groups always run to their
+# What continuous integration runs: the function checks of release 1.0 and of the current ECO
+# beside the layouts, release 1.0's and then the ECO's (which builds the ECOs before it), each
+# group in order of cost. Both groups always run to their
 # end, and the function group's output follows the layout group's.
-CI_FUNCTION := model-test xcheck formal signoff-function ci-eco-signoff-function
+CI_FUNCTION := model-test xcheck formal signoff-function ci-eco-signoff-function eco-own-bench
 CI_LAYOUT := final check-floorplan check-tech check-route early check-flow equiv \
-	eco1 check-eco-frozen eco-xcheck eco-check-floorplan eco-check-tech eco-check-route eco-scan-shift eco-early eco-check-flow eco-equiv
+	eco check-eco-frozen eco-xcheck eco-check-floorplan eco-check-tech eco-check-route eco-scan-shift eco-early eco-check-flow eco-equiv
 .PHONY: ci-function ci-layout ci-eco-signoff-function
 # The patched copy is made before the groups start, since both read it and the function group
 # must not check it again while the layout group does.
