@@ -385,6 +385,7 @@ pin-table: $(STAGE_DIR)/6_final.def
 ifdef ECO
 ECO_DIR := eco/$(ECO)
 ECO_BASE :=
+ECO_REUSE :=
 include $(ECO_DIR)/eco.mk
 ECO_BUILD := $(BUILD)/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
@@ -432,14 +433,14 @@ ECO_PATCH_ARGS = --old $(ECO_OLD_NETLIST) --old-registers $(ECO_OLD_REGISTERS) \
 
 $(ECO_PATCH_DIR)/.sum: $(ECO_OLD_NETLIST) $(ECO_OLD_REGISTERS) eco-synth FORCE
 	$(call checksums,$(ECO_OLD_NETLIST) $(ECO_OLD_REGISTERS) $(ECO_SYNTH_DIR)/$(DESIGN).v \
-	$(ECO_SYNTH_DIR)/reports/registers.tsv flow/lib/eco_patch.py $(ECO_PROVE_SCRIPT),$(ECO_SCOPE))
+	$(ECO_SYNTH_DIR)/reports/registers.tsv flow/lib/eco_patch.py $(ECO_PROVE_SCRIPT) $(if $(ECO_REUSE),$(ECO_START_DIR)/6_final.v),$(ECO_SCOPE))
 
 $(ECO_PATCH_DIR)/eco_patch.tcl: $(ECO_PATCH_DIR)/.sum
 	$(PYTHON) flow/lib/eco_patch.py $(ECO_PATCH_ARGS) --cones $(ECO_PATCH_DIR)/cones
 	$(ECO_PROVE) --cones $(ECO_PATCH_DIR)/cones --libs $(TECH_DIR)/synthesis_libs.txt --out $(ECO_PATCH_DIR)/prove \
 	--differ $(ECO_PATCH_DIR)/differ.txt
 	$(PYTHON) flow/lib/eco_patch.py $(ECO_PATCH_ARGS) --differ $(ECO_PATCH_DIR)/differ.txt --patch $@ \
-	--report $(ECO_PATCH_DIR)/eco_patch.json --netlist $(ECO_PATCH_DIR)/patched_synth.v \
+	--report $(ECO_PATCH_DIR)/eco_patch.json --netlist $(ECO_PATCH_DIR)/patched_synth.v $(if $(ECO_REUSE),--reuse $(ECO_START_DIR)/6_final.v) \
 	--netlist-registers $(ECO_PATCH_DIR)/patched_registers.tsv
 
 # the ECO stage on the released, routed and filled layout, through fill and extraction

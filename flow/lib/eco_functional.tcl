@@ -961,53 +961,75 @@ foreach corner {slow fast} {
 }
 puts [format "eco_functional: before repair setup %.1f and %.1f ps, hold %.1f and %.1f ps (slow, fast)" {*}$unrepaired]
 
-# repair of the changed cones alone, with the start cells, the start nets outside the patch and
-# the clock nets held
-set round [snapshot]
-global_route -start_incremental
+# Repair of the changed cones alone, with the start cells, the start nets outside the patch and
+# the clock nets held. Where setup or hold still fails on the extracted wires, a further round
+# repairs again, with the cells of the earlier rounds free, up to three rounds.
+proc failing_slacks {found} {
+  expr {[tcl::mathfunc::min {*}$found] < 0}
+}
 set free [dict create]
 dict for {name net} $patch_nets {
   dict set free [$net getName] 1
 }
-dict for {name kind} $new_cells {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set free [[$iterm getNet] getName] 1
+set cells_before_repair [llength [$block getInsts]]
+set routed_second 0
+for {set repair_round 1} {1} {incr repair_round} {
+  set round [snapshot]
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set free [[$iterm getNet] getName] 1
+      }
     }
   }
-}
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
   }
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} {
-    continue
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    if {![dict exists $free [$net getName]] || [dict exists $clock_nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
   }
-  if {![dict exists $free [$net getName]] || [dict exists $clock_nets [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
+  puts "eco_functional: [llength $held_cells] cells and [llength $held_nets] nets held for repair round $repair_round"
+  set held [lock_start $start]
+  source $block_dir/eco.tcl
+  detailed_placement
+  release_start $start $held
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
   }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  incr routed_second [reroute $round $reports/eco_drc.rpt]
+  set markers [router_markers $reports/eco_drc.rpt]
+  if {$repair_round == 3} {
+    break
+  }
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $stage_dir/eco_round.spef
+  read_spef $stage_dir/eco_round.spef
+  set found [slacks]
+  file delete $stage_dir/eco_round.spef
+  if {![failing_slacks $found]} {
+    break
+  }
+  puts [format "eco_functional: after repair round %d setup %.1f and %.1f ps, hold %.1f and %.1f ps (slow, fast)" $repair_round {*}$found]
 }
-puts "eco_functional: [llength $held_cells] cells and [llength $held_nets] nets held for the repair"
-set cells_before_repair [llength [$block getInsts]]
-set held [lock_start $start]
-source $block_dir/eco.tcl
-detailed_placement
-release_start $start $held
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-set routed_second [reroute $round $reports/eco_drc.rpt]
-set markers [router_markers $reports/eco_drc.rpt]
-puts "eco_functional: repair added [expr {[llength [$block getInsts]] - $cells_before_repair}] cells, $routed_second nets routed again, $markers router violations"
+puts "eco_functional: repair added [expr {[llength [$block getInsts]] - $cells_before_repair}] cells in $repair_round rounds, $routed_second nets routed again, $markers router violations"
 
 # what changed against the start layout
 set resized 0

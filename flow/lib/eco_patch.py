@@ -517,6 +517,8 @@ def main():
     parser.add_argument("--report", help="JSON report")
     parser.add_argument("--netlist", help="the release's synthesized netlist with the patch applied, for the equivalence proofs")
     parser.add_argument("--netlist-registers", help="the register record of --netlist")
+    parser.add_argument("--reuse", help="the layout's netlist: a gate of --old that it still holds gives its output to the patch "
+                        "wherever a net of the new cones has the same structure, instead of a copy")
     args = parser.parse_args()
     if bool(args.cones) == bool(args.patch):
         parser.error("give either --cones or --patch")
@@ -604,6 +606,15 @@ def main():
         counter["net"] += 1
         return f"{args.prefix}n{counter['net']}"
 
+    # gate outputs of the release that the layout still holds, by structure
+    reused = {}
+    if args.reuse:
+        held = set(re.findall(r"^\s*\w+\s+\\?(\S+)\s*\(", open(args.reuse).read(), flags=re.M))
+        for old_net, signature in old_signatures.memo.items():
+            driver = old.driver.get(old_net)
+            if driver and driver[0] == "cell" and not old.is_boundary(driver[1]) and driver[1] in held:
+                reused.setdefault(signature, (driver[1], driver[2]))
+
     def resolve(net):
         """The patch net for a net of the new netlist, copying its driving cone as needed."""
         pending = [net]
@@ -624,6 +635,12 @@ def main():
                 continue
             if name in new_register_instances:
                 net_map[current] = None
+                pending.pop()
+                continue
+            if reused and not new.is_boundary(name) and new_signatures.of(current) in reused:
+                patch_net = new_net()
+                sources[patch_net] = ("pin",) + reused[new_signatures.of(current)]
+                net_map[current] = patch_net
                 pending.pop()
                 continue
             if new.is_boundary(name):
@@ -757,6 +774,8 @@ def main():
         "cells_copied": len(copied),
         "cells_by_master": dict(sorted(by_master.items())),
         "sources": len(sources),
+        "gates_reused": sum(1 for source in sources.values() if source[0] == "pin" and source[1] not in old.registers
+                            and not old.is_boundary(source[1])),
         "scope": args.scope,
     }
     with open(args.report, "w") as handle:
