@@ -288,3 +288,48 @@ are the ``+test=NAME`` entries of the top-level testbench.
      - The abandon event counts any ``key_first`` that arrives against a credit while a half is
        partly written, whatever its index.
      - bench ``key_errors``, the restart case with the needed index
+   * - E6
+     - With both resets at their minimum lengths, the copy of the registers after the core reset
+       can be launched while ``apb_presetn`` is low and the APB side's reset has not yet taken
+       effect, so the old ``CTRL`` and ``STEPS`` stay in force while the registers read 0 and 630.
+     - high
+     - After a core reset the core takes no request until the APB side has run five
+       ``apb_pclk`` cycles out of reset (interface description, *Resets*).
+     - bench ``min_reset``, sixteen rounds of both resets from ``ENABLE`` 1 and a ``STEPS`` other
+       than 630, then the configuration in force and a batch with no further reset; it fails on
+       release 1.1
+   * - E7
+     - A GGSW loaded ahead or recorded under one ``STEPS`` value is used by a batch with another.
+     - high
+     - Each half is recorded under the index of its word 0, the sequencer names the index that
+       each half must hold, a slot starts only on a half that holds it and a stale half is
+       emptied (interface description, *Credits*).
+     - bench ``key_order``, the four cases of a ``STEPS`` change and the start-up case; it fails on
+       release 1.1
+   * - E8
+     - The ports' gating and the registers take ``core_rst_n`` through first stages of their own,
+       which can resolve a cycle apart, and RTL simulation cannot show it.
+     - high
+     - The ports' second stage takes the registers' first stage.
+     - ``make eco-own-bench`` (run ``reset_ports``, with the registers' first stage forced a cycle
+       early; it fails on release 1.1), and sign-off's crossing check with the one first stage
+   * - E9
+     - Where the ECO stage takes back its second round, the final report and the flow's gate read
+       the dropped round's router report.
+     - medium
+     - The first round's report is kept and restored with its DEF and SPEF, and the gate holds
+       the report equal to the kept round's.
+     - ``make check-flow``; it failed on edited copies of a dropped round (run r27)
+   * - E10
+     - Nothing checks the SLVT share of the requirements (at most 25% of cells).
+     - medium
+     - The flow's gate counts the SLVT cells of the final layout.
+     - ``make check-flow`` and ``make eco-check-flow``; it failed on a copy one cell over the limit
+       (run r27)
+   * - E11
+     - The coverage exclusion of the twiddle table took out the 127 case arms that the transform
+       reads along with the 129 that it never reads.
+     - low
+     - The exclusion names the 129 arms in a text list written by ``scripts/fft_rom_unread.py``
+       from the index formula.
+     - sign-off's ``coverage`` under each configuration, which now counts the 127 arms

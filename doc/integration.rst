@@ -12,28 +12,33 @@ abstract, a Liberty model for each corner and the constraints of each mode. Copi
 are kept in ``views/``, one folder for each release, and sign-off holds them equal to the views
 just built.
 
-Release 1.1
-===========
+Releases 1.1 and 1.2
+====================
 
 Release 1.1 adds the register ``KEY_ERRORS`` (interface description, *Key error counters*) by a
-functional ECO on the layout of release 1.0. For chip integration:
+functional ECO on the layout of release 1.0, and release 1.2 repairs three defects by a second
+ECO on the layout of release 1.1 (interface description, *Credits*, *Resets* and *Revisions*).
+For chip integration:
 
 - Ports, pins and their shapes, the outline, the clocks, the modes and the constraints are those
-  of release 1.0, and no released cell has moved. The abstract of release 1.1 is byte for byte
-  that of release 1.0.
-- The timing models and view constraints are written again from the ECO's layout and are
-  committed in ``views/1.1``. The new flops load leaves of the ``core_clk`` tree, and the ECO
-  routes 1,411 nets again, so clock arrivals and port timing move slightly throughout and the
-  files differ from release 1.0 in many small figures and in the reference pins that the port
-  budgets name. A top level built on the release 1.0 views must be timed again on these.
-- The 42 new flops join the ``core_clk`` scan chains, so every ``core_clk`` chain is two or three
-  flops longer and the parity of thirteen chains changes (see *Scan*).
-- Software tells the two releases apart by a read of 0x038 (interface description,
-  *Revisions*).
+  of release 1.0, and no released cell has moved in either ECO. The abstracts of releases 1.1 and
+  1.2 are byte for byte that of release 1.0.
+- The timing models and view constraints are written again from each ECO's layout and are
+  committed in ``views/1.1`` and ``views/1.2``. Each ECO loads leaves of the ``core_clk`` tree
+  with new flops and routes about 1,500 nets again, so clock arrivals and port timing move
+  slightly throughout, and the files differ in many small figures and in the reference pins that
+  the port budgets name. A top level built on earlier views must be timed again on these.
+- Each ECO's new flops join the scan chains, and release 1.2 also takes twelve flops out, so the
+  count and parity of every chain change (see *Scan*).
+- From release 1.2, the core takes the copy of ``CTRL`` and ``STEPS`` after a core reset only
+  once the APB side has run five ``apb_pclk`` cycles out of reset, so ``apb_pclk`` must run
+  for those cycles too (interface description, *Resets*).
+- Software tells release 1.0 from the later ones by a read of 0x038; releases 1.1 and 1.2 have
+  the same registers (interface description, *Revisions*).
 
 The figures in the sections below are release 1.0's, from its release run r25, unless a section
-gives those of release 1.1 as well. The ECO's own checks in its release run r26 hold the views of
-release 1.1 to the same tolerances (*Timing models*).
+gives those of the later releases as well. The ECOs' own checks in the release runs r26 and r28
+hold the views of releases 1.1 and 1.2 to the same tolerances (*Timing models*).
 
 Footprint and placement
 =======================
@@ -394,7 +399,8 @@ Scan
 ====
 
 Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14 on ``core_clk`` and
-chain 15 on ``apb_pclk``. Release 1.1 adds 42 flops to the ``core_clk`` chains. In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both
+chain 15 on ``apb_pclk``. Release 1.1 adds 42 flops to the ``core_clk`` chains, and release 1.2
+adds 77 and takes 11 away on ``core_clk`` and adds one on ``apb_pclk``. In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 10 ns. The kit's scan flip-flop has only an inverted output, so each chain inverts
 its data at every stage, and the pattern generator takes the parity below (``make scan-shift``,
 which shifts a walking one and a random pattern through every chain of the final netlist,
@@ -434,14 +440,18 @@ release run r25).
      - 179
      - odd
 
-In release 1.1 each new flop sits in its chain between the two flops where the chain passed
-nearest, with the chain counts kept within one of each other; ``build/eco1/flow/pbs_core/
-reports/eco_scan_chains.rpt`` lists each new flop with its neighbours. The order of every
-release 1.0 flop in its chain is unchanged. Because the counts must stay within one, chains that
-run far from the register block take new flops too, and their shift wires reach up to 368 um,
-with buffers on them (``make eco-scan-shift`` passes every chain of the ECO's netlist).
+In release 1.2 chains 1, 3, 7 and 8 hold 2,218 flops (even parity), the other ``core_clk`` chains
+2,217 (odd) and chain 15 holds 180 (even).
 
-The reset synchronizers (six flops) are outside the chains.
+In each ECO a new flop sits in its chain between the two flops where the chain passed nearest,
+with the chain counts kept within one of each other; ``reports/eco_scan_chains.rpt`` in the
+ECO's layout folder lists each new flop with its neighbours. A flop that release 1.2 takes out
+leaves its neighbours joined, and the order of every other flop in its chain is unchanged.
+Because the counts must stay within one, chains that run far from the changed units take new
+flops too, and their shift wires reach up to 368 um, with buffers on them (``make
+eco-scan-shift`` passes every chain of each ECO's netlist).
+
+The reset synchronizers (six flops, five from release 1.2) are outside the chains.
 
 Power
 =====
@@ -541,3 +551,43 @@ of release 1.0.
    * - ``pbs_core_shift_typical.sdc``
      - 242,593
      - 3708ebcb5a84eed3
+
+The committed views of release 1.2 (SHA-256, first 16 digits). The abstract is byte for byte that
+of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``views/1.2``
+     - bytes
+     - SHA-256
+   * - ``pbs_core.lef``
+     - 160,763
+     - 6bca85d28d74755f
+   * - ``pbs_core_slow.lib``
+     - 1,498,522
+     - d04ee3c9bebf226b
+   * - ``pbs_core_fast.lib``
+     - 1,529,425
+     - 9691ea5916ce0ed5
+   * - ``pbs_core_typical.lib``
+     - 1,534,688
+     - 742e85379ee11fb3
+   * - ``pbs_core_func_slow.sdc``
+     - 234,610
+     - d491b0c7a86bbb03
+   * - ``pbs_core_func_fast.sdc``
+     - 252,964
+     - e96377a5501bf74a
+   * - ``pbs_core_func_typical.sdc``
+     - 253,133
+     - 002c9c1bbe5db2f1
+   * - ``pbs_core_shift_slow.sdc``
+     - 242,048
+     - 7061560c87306296
+   * - ``pbs_core_shift_fast.sdc``
+     - 244,670
+     - f97a2e2a986bf094
+   * - ``pbs_core_shift_typical.sdc``
+     - 242,217
+     - 46ba7de208996210

@@ -135,10 +135,14 @@ half, as single-cycle pulses on ``key_credit``, up to one GGSW ahead of the rota
 The sender sends one word for each credit it holds. A word that arrives without a credit is
 dropped.
 
-The core loads GGSWs in index order: BK_0 after a reset, then BK_1 and so on, and BK_0 after
-BK_{S-1}. A GGSW is written into a half only from its word 0 (``key_first`` with the index that
-the core needs next). Every other word is dropped, and the core grants a new credit for each
-dropped word, so that the sender can go on to the GGSW that the core needs.
+Step r of every batch uses BK_r. One half holds the GGSW of the rotation in progress and the
+other is loaded with the next one: during a batch at rotation r, BK_r and then BK_{r+1}, or BK_0
+after BK_{S-1}, since every batch starts with BK_0; between batches, BK_0 and then BK_1, or BK_0
+again while ``STEPS`` is 1. A GGSW is written into a half only from its word 0 (``key_first`` with
+the index that the core needs in that half), and the half keeps that index. Every other word is
+dropped, and the core grants a new credit for each dropped word, so that the sender can go on to
+the GGSW that the core needs. A full half that holds another index than the one needed there, as
+after a change of ``STEPS`` between batches, is emptied and loaded again once no slot reads it.
 
 ``key_receiver_up`` is 1 while the core is out of reset. While ``key_sender_up`` is 0 the core
 grants no credit, forgets the credits it has granted, abandons a half that is partly written and
@@ -285,6 +289,10 @@ address not listed), and release 1.1 completes it without error whenever the cor
 reset. On release 1.0 a ``PERF_CLEAR`` write with [1] set clears what [0] says and nothing more,
 and ``STATUS`` [10] reads 0.
 
+Release 1.2 changes no register. It keeps each key half's GGSW index and uses the halves by index
+(see *Credits*), takes the copy after a core reset as *Resets* describes, and gates the ports from
+the same first synchronizer stage as the core's registers.
+
 ``CTRL`` and ``STEPS`` are copied to the core together after each write to either, and both
 values come into force in the core on the same ``core_clk`` edge. The copy starts at the rising
 edge of ``apb_pclk`` that ends the write (``apb_pready`` sampled 1), or, if the handshake between
@@ -336,7 +344,10 @@ it rises. For a pin first sampled low at rising edge k and first sampled high ag
 domain is in reset at edges k + 2 to j + 1 and runs again from edge j + 2. Core registers read over
 APB answer with ``apb_pslverr`` until the APB side has seen the core reset end, which takes up to
 three ``apb_pclk`` cycles after the core's own release, and the configuration is then copied to the
-core before any other core access completes. For the core reset, ``in_ready``, ``out_valid``,
+core before any other core access completes. The core takes that copy only once the APB side has
+run five ``apb_pclk`` cycles out of reset after the core reset ended, so that an APB reset whose
+pin fell before then takes effect first. When the two resets overlap, ``CTRL`` = 0 and ``STEPS`` =
+630 are therefore in force in the core after both, whatever either side held before. For the core reset, ``in_ready``, ``out_valid``,
 ``key_credit`` and ``key_receiver_up`` are 0 from edge k + 1 to edge j + 2, so no transfer happens
 at edges k + 2 to j + 2. The clock of each domain must run during its reset. The minimum lengths
 cover the two synchronizer cycles, the clock gates' latch cycle and the handshake between the

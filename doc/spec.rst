@@ -333,19 +333,22 @@ Units
    * - key port
      - ``pbs_key_port``
      - credit counter, GGSW index check, key double buffer; from release 1.1 also the two key
-       error events (a word with no credit outstanding, a partly written half abandoned)
+       error events (a word with no credit outstanding, a partly written half abandoned); from
+       release 1.2 the index of each half's GGSW
    * - east port
      - ``pbs_out_port``
      - reads a finished accumulator and sends it east
    * - sequencer
      - ``pbs_sequencer``
-     - slot, rotation and batch control, bank ownership, performance counters
+     - slot, rotation and batch control, bank ownership, performance counters; from release 1.2
+       the index that each key half must hold
    * - registers
      - ``pbs_apb_regs``
      - APB slave on ``apb_pclk``, handshake to ``core_clk``, table loading; from release 1.1 also
        the ``KEY_ERRORS`` counters beside the handshake's read answer
    * - wrappers
-     - ``pbs_sram_1p``, ``pbs_rf_2p``, ``pbs_clock_gate``, ``pbs_sync``, ``pbs_reset_sync``
+     - ``pbs_sram_1p``, ``pbs_rf_2p``, ``pbs_clock_gate``, ``pbs_sync``, ``pbs_reset_sync``, and
+       from release 1.2 ``pbs_reset_copy``
      - every macro, clock gate and synchronizer is instantiated through these
 
 Release 1.1 adds the ``KEY_ERRORS`` register by a functional ECO on the layout of release 1.0
@@ -358,6 +361,16 @@ chain stays a few gates deep. A ``PERF_CLEAR`` write with [1] set clears them in
 which the core takes it, and a core reset clears them. The ECO adds 42 flops (the two counts,
 their eight flags and the two registered events), which join the ``core_clk`` scan chains.
 Nothing else of the units changes.
+
+Release 1.2 repairs three defects by a second functional ECO, on the layout of release 1.1
+(ECO 2). The sequencer names the index that each key half must hold (BK_r for the half of
+rotation r, the next rotation's GGSW for the other), the key port records each half under the
+index of its word 0 and loads the free half of the current rotation first, a slot starts only on
+a half that holds the index wanted there, and a full half that holds another one is emptied. The
+register block's core side takes no request after a core reset until the APB side has run five
+``apb_pclk`` cycles out of reset, so that an APB reset that overlaps the core reset takes effect
+before the copy of the registers. The second reset stage of the ports takes the first stage of
+the core's reset synchronizer. The ECO adds 78 flops and removes 12.
 
 Planned size
 ------------
@@ -507,7 +520,9 @@ Clocks, resets and test
 and acknowledge handshake with held data, and at two-flop synchronizers for status levels.
 
 Each reset input is synchronized in its own domain by two flip-flops, assertion and release
-alike, so that every port and every register enters and leaves reset on a clock edge. All
+alike, so that every port and every register enters and leaves reset on a clock edge. From
+release 1.2 the gates of the core's ports take a second stage of their own on the first stage of
+the core's synchronizer, so that they enter and leave reset on the edge of its registers. All
 functional registers reset synchronously from the synchronized reset, and every clock-gate
 enable is forced on while it is asserted. The reset synchronizers are left out of the scan
 chains. The minimum reset lengths and what each reset does alone are given in the interface
