@@ -388,6 +388,7 @@ set eco_sources {}
 set eco_cells {}
 set eco_registers {}
 set eco_endpoints {}
+set eco_port_endpoints {}
 set eco_dead_registers {}
 source $::env(ECO_PATCH)
 
@@ -531,7 +532,31 @@ foreach endpoint $eco_endpoints {
   }
   attach [$iterm getInst] $pin $net
 }
-puts "eco_functional: [dict size $new_cells] cells added by the patch, [llength $unloaded] endpoints reconnected"
+# an output port that the patch drives anew takes the patch at its port buffer's input
+foreach endpoint $eco_port_endpoints {
+  lassign $endpoint port net
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "eco_functional: no net on port $port"
+  }
+  set driver [driver_of [$bterm getNet]]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    error "eco_functional: output port $port has no port buffer"
+  }
+  set iterm [lindex [lmap pin [[$driver getInst] getITerms] {
+    expr {[[$pin getMTerm] getIoType] eq "INPUT" ? $pin : [continue]}
+  }] 0]
+  # the port buffers are held as they are; this one only changes its input net
+  set held_buffer [[$iterm getInst] isDoNotTouch]
+  [$iterm getInst] setDoNotTouch 0
+  if {[$iterm getNet] ne "NULL"} {
+    lappend unloaded [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+  attach [$iterm getInst] [[$iterm getMTerm] getName] $net
+  [$iterm getInst] setDoNotTouch $held_buffer
+}
+puts "eco_functional: [dict size $new_cells] cells added by the patch, [expr {[llength $unloaded]}] endpoints reconnected"
 
 # sweep of the gates left without a load, back through their inputs
 proc removable {inst} {

@@ -358,7 +358,7 @@ class Signatures:
         return key[1] if key[0] == "not" else None
 
 
-def write_patched_netlist(path, out, old, sources, copied, registers, endpoints, dead):
+def write_patched_netlist(path, out, old, sources, copied, registers, endpoints, dead, port_endpoints, prefix):
     """The release's synthesized netlist with the same edits as the layout: new cones and
     registers, changed endpoints reconnected, removed registers taken out. The old gates stay,
     unloaded."""
@@ -413,8 +413,23 @@ def write_patched_netlist(path, out, old, sources, copied, registers, endpoints,
                 raise SystemExit(f"eco_patch: pin {pin} of {instance} not found in {path}")
         text = text[:start] + statement + text[end:]
 
+    # an output port that the patch drives anew: its old driver keeps a wire of its own, and a
+    # buffer drives the port from the patch
     wires = set()
     lines = []
+    for port, net in port_endpoints:
+        kind, instance, pin = old.driver[port]
+        if kind != "cell":
+            raise SystemExit(f"eco_patch: output port {port} is driven by no cell")
+        start = text.index(f"\\{instance} ") if f"\\{instance} " in text else text.index(f" {instance} (")
+        end = text.index(");", start)
+        statement, count = re.subn(r"\." + pin + r"\(\s*" + re.escape(port) + r"\s*\)", f".{pin}({prefix}released_{port})",
+                                   text[start:end])
+        if count != 1:
+            raise SystemExit(f"eco_patch: pin {pin} of {instance} driving {port} not found in {path}")
+        text = text[:start] + statement + text[end:]
+        wires.add(f"{prefix}released_{port}")
+        lines.append(f"  BUFx2_ASAP7_75t_R {prefix}port_{port} (.A({name(net)}), .Y({port}));")
     for _, (cell, master, pins) in copied.items():
         wires.update(net for net in pins.values() if net not in bound)
         lines.append(f"  {master} {cell} (" + ", ".join(f".{pin}({name(net)})" for pin, net in sorted(pins.items())) + ");")
@@ -551,8 +566,10 @@ def main():
     old_endpoints = old.endpoints()
     new_endpoints = new.endpoints()
 
-    # registers, macros and clock gates of the changed modules
+    # registers, macros and clock gates of the changed modules, and the output ports named port:NAME
     def in_scope(key):
+        if key[0] == "port":
+            return f"port:{key[1]}" in args.scope
         return key[0] in ("register", "instance") and any(key[1].startswith(prefix) for prefix in args.scope)
 
     changed = []
@@ -615,8 +632,9 @@ def main():
             if driver and driver[0] == "cell" and not old.is_boundary(driver[1]) and driver[1] in held:
                 reused.setdefault(signature, (driver[1], driver[2]))
 
-    def resolve(net):
-        """The patch net for a net of the new netlist, copying its driving cone as needed."""
+    def resolve(net, reuse=True):
+        """The patch net for a net of the new netlist, copying its driving cone as needed. An
+        output port's cone is copied whole, since a reused gate may stand anywhere on the die."""
         pending = [net]
         while pending:
             current = pending[-1]
@@ -637,7 +655,7 @@ def main():
                 net_map[current] = None
                 pending.pop()
                 continue
-            if reused and not new.is_boundary(name) and new_signatures.of(current) in reused:
+            if reuse and reused and not new.is_boundary(name) and new_signatures.of(current) in reused:
                 patch_net = new_net()
                 sources[patch_net] = ("pin",) + reused[new_signatures.of(current)]
                 net_map[current] = patch_net
@@ -713,8 +731,12 @@ def main():
         registers.append((instance, master, pins, clock))
 
     endpoints = []
+    port_endpoints = []
     for key in changed:
         name, pin, net = new_endpoints[key]
+        if key[0] == "port":
+            port_endpoints.append((key[1], resolve(net, reuse=False)))
+            continue
         old_instance = old_by_source[key[1]][0] if key[0] == "register" else key[1]
         if old_instance not in old.instances:
             raise SystemExit(f"eco_patch: changed endpoint {key} has no instance in the release")
@@ -739,13 +761,17 @@ def main():
         patch.write("}\nset eco_endpoints {\n")
         for instance, pin, net in endpoints:
             patch.write(f"  {{{quote(instance)} {pin} {net}}}\n")
+        patch.write("}\nset eco_port_endpoints {\n")
+        for port, net in port_endpoints:
+            patch.write(f"  {{{quote(port)} {net}}}\n")
         patch.write("}\nset eco_dead_registers {\n")
         for instance in dead:
             patch.write(f"  {quote(instance)}\n")
         patch.write("}\n")
 
     if args.netlist:
-        write_patched_netlist(args.old, args.netlist, old, sources, copied, registers, endpoints, dead)
+        write_patched_netlist(args.old, args.netlist, old, sources, copied, registers, endpoints, dead, port_endpoints,
+                              args.prefix)
     if args.netlist_registers:
         with open(args.netlist_registers, "w") as record:
             record.write(f"# generated by flow/lib/eco_patch.py: the register record of {args.netlist}\n")
@@ -763,6 +789,7 @@ def main():
     report = {
         "endpoints_compared": len(new_endpoints),
         "endpoints_changed": len(changed),
+        "ports_changed": [port for port, _ in port_endpoints],
         "changed": [endpoint_name(key) for key in changed],
         "restructured_outside_scope": restructured,
         "restructured_in_scope_proved_equal": same_function,
