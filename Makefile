@@ -16,11 +16,11 @@ DESIGN_JSON ?= design.json
 ECO ?= eco2
 ECO_CONFIG := signoff/$(TOP)_$(ECO).toml
 
-.PHONY: help model-test cases bench toggle-coverage toggle-report xcheck formal signoff-function early check-flow equiv signoff signoff-1.0 signoff-1.1 eco1 eco2 eco-signoff-function eco-own-bench ci clean
+.PHONY: help model-test cases bench toggle-coverage toggle-report xcheck formal eco-formal signoff-function early check-flow equiv signoff signoff-1.0 signoff-1.1 eco1 eco2 eco-signoff-function eco-own-bench ci clean
 
 help:
 	@echo "targets: model-test cases bench toggle-coverage formal synth floorplan place cts route final views early check-flow equiv scan-shift clock-skew check-model check-view-constraints check-abstract check-rc check-margins signoff-1.0"
-	@echo "ECO 2 (release 1.2, on ECO 1's layout): eco2 (the ECO through its GDS), eco-TARGET (a flow target in the ECO's folder, as eco-views), eco-signoff-function, eco-own-bench, signoff (release 1.2), ci"
+	@echo "ECO 2 (release 1.2, on ECO 1's layout): eco2 (the ECO through its GDS), eco-TARGET (a flow target in the ECO's folder, as eco-views), eco-signoff-function, eco-own-bench, eco-formal, signoff (release 1.2), ci"
 	@echo "earlier releases: eco1, signoff-1.1, signoff-1.0"
 
 # reference model and generated cases
@@ -69,18 +69,20 @@ toggle-report:
 -include flow.mk
 
 # own proofs (tests/formal/README.rst); only a successful proof passes, and every proof runs
-FORMAL_DIR := $(BUILD)/formal
+FORMAL_DIR ?= $(BUILD)/formal
 FORMAL_RTL := $(FORMAL_DIR)/rtl
+FORMAL_SRC ?= rtl
+FORMAL_TOP_SED ?=
 FORMAL_PROOFS := decomposer_ce in_port_shift in_port_tail mask_rules inverse_spacing mac_read out_port_toggle
 formal:
 	rm -rf $(FORMAL_RTL)
 	@mkdir -p $(FORMAL_RTL)
-	sed '/^  \/\/ checks$$/,/^endmodule/{/^endmodule/!d}' rtl/pbs_decomposer.sv > $(FORMAL_RTL)/pbs_decomposer.sv
-	sed '/^  \/\/ side-band checks$$/,/^endmodule/{/^endmodule/!d}' rtl/pbs_mac.sv > $(FORMAL_RTL)/pbs_mac.sv
-	sed '/^  \/\/ protocol checks$$/,/^endmodule/{/^endmodule/!d}' rtl/pbs_sequencer.sv > $(FORMAL_RTL)/pbs_sequencer.sv
-	sed '/^    assert property/,/\$$error/d' rtl/pbs_in_port.sv > $(FORMAL_RTL)/pbs_in_port.sv
-	sed '/^  assert property/,/\$$error/d' rtl/pbs_out_port.sv > $(FORMAL_RTL)/pbs_out_port.sv
-	cp rtl/pbs_clock_gate.sv rtl/pbs_rf_2p.sv rtl/pbs_fft_digits.sv tb/models/ICGx1_ASAP7_75t_R.sv $(FORMAL_RTL)/
+	sed '/^  \/\/ checks$$/,/^endmodule/{/^endmodule/!d}' $(FORMAL_SRC)/pbs_decomposer.sv > $(FORMAL_RTL)/pbs_decomposer.sv
+	sed '/^  \/\/ side-band checks$$/,/^endmodule/{/^endmodule/!d}' $(FORMAL_SRC)/pbs_mac.sv > $(FORMAL_RTL)/pbs_mac.sv
+	sed '/^  \/\/ protocol checks$$/,/^endmodule/{/^endmodule/!d}' $(FORMAL_SRC)/pbs_sequencer.sv > $(FORMAL_RTL)/pbs_sequencer.sv
+	sed '/^    assert property/,/\$$error/d' $(FORMAL_SRC)/pbs_in_port.sv > $(FORMAL_RTL)/pbs_in_port.sv
+	sed '/^  assert property/,/\$$error/d' $(FORMAL_SRC)/pbs_out_port.sv > $(FORMAL_RTL)/pbs_out_port.sv
+	cp $(FORMAL_SRC)/pbs_clock_gate.sv $(FORMAL_SRC)/pbs_rf_2p.sv $(FORMAL_SRC)/pbs_fft_digits.sv tb/models/ICGx1_ASAP7_75t_R.sv $(FORMAL_RTL)/
 	! grep -n 'assert property' $(FORMAL_RTL)/*.sv
 	sed -f tests/formal/in_port_shift_mutant.sed $(FORMAL_RTL)/pbs_in_port.sv > $(FORMAL_RTL)/pbs_in_port_mutant.sv
 	sed -f tests/formal/in_port_tail_mutant.sed $(FORMAL_RTL)/pbs_in_port.sv > $(FORMAL_RTL)/pbs_in_port_tail_mutant.sv
@@ -93,6 +95,7 @@ formal:
 	status=0; for proof in $(FORMAL_PROOFS); do \
 	  rm -rf $(FORMAL_DIR)/$$proof && mkdir -p $(FORMAL_DIR)/$$proof && \
 	  cp $(FORMAL_RTL)/*.sv tests/formal/*.sv tests/formal/*.v tests/formal/$$proof.sby $(FORMAL_DIR)/$$proof/ && \
+	  $(if $(FORMAL_TOP_SED),sed -i '$(FORMAL_TOP_SED)' $(FORMAL_DIR)/$$proof/*_top.sv &&) \
 	  (cd $(FORMAL_DIR)/$$proof && sby -f $$proof.sby > sby.log 2>&1); \
 	  grep "DONE (" $(FORMAL_DIR)/$$proof/sby.log || tail -5 $(FORMAL_DIR)/$$proof/sby.log; \
 	  grep -q "DONE (PASS" $(FORMAL_DIR)/$$proof/sby.log || status=1; \
@@ -124,6 +127,10 @@ eco1:
 	$(MAKE) --no-print-directory ECO=eco1 eco
 
 eco2: eco
+
+# the own proofs on the patched RTL, with the proofs' wrappers brought to the ECO's unit ports
+eco-formal: eco-src
+	$(MAKE) --no-print-directory formal FORMAL_SRC=$(ECO_SRC)/rtl FORMAL_DIR=$(BUILD)/$(ECO)/formal FORMAL_TOP_SED='$(ECO_FORMAL_SED)'
 
 # Bench runs of the patched bench that look inside the core, and so stand outside the sign-off
 # command's bench (eco/$(ECO)/eco.mk names them). The patched sources get a design description
@@ -176,7 +183,7 @@ equiv: $(STAGE_DIR)/6_final.def
 SIGNOFF_JOBS ?= $(THREADS)
 OWN_CHECKS := check-sources xcheck formal check-floorplan check-tech check-route check-correlation check-rc check-margins \
 	check-flow equiv scan-shift clock-skew check-model check-view-constraints check-abstract
-ECO_OWN_CHECKS := check-eco-frozen eco-check-sources eco-xcheck formal eco-own-bench eco-check-floorplan eco-check-tech eco-check-route \
+ECO_OWN_CHECKS := check-eco-frozen eco-check-sources eco-xcheck formal eco-formal eco-own-bench eco-check-floorplan eco-check-tech eco-check-route \
 	eco-check-rc eco-check-flow eco-equiv eco-scan-shift eco-clock-skew eco-check-model eco-check-view-constraints eco-check-abstract
 ECO_SIGNOFF_REPORT := $(BUILD)/signoff/$(TOP)_$(ECO)/report.json
 signoff: eco eco-views
@@ -209,7 +216,7 @@ signoff-1.0: final views
 # beside the layouts, release 1.0's and then the ECO's (which builds the ECOs before it), each
 # group in order of cost. Both groups always run to their
 # end, and the function group's output follows the layout group's.
-CI_FUNCTION := model-test xcheck formal signoff-function ci-eco-signoff-function eco-own-bench
+CI_FUNCTION := model-test xcheck formal eco-formal signoff-function ci-eco-signoff-function eco-own-bench
 CI_LAYOUT := final check-floorplan check-tech check-route early check-flow equiv \
 	eco check-eco-frozen eco-xcheck eco-check-floorplan eco-check-tech eco-check-route eco-scan-shift eco-early eco-check-flow eco-equiv
 .PHONY: ci-function ci-layout ci-eco-signoff-function

@@ -4,7 +4,6 @@
     "build/eco2/src/rtl/pbs_clock_gate.sv",
     "build/eco2/src/rtl/pbs_sync.sv",
     "build/eco2/src/rtl/pbs_reset_sync.sv",
-    "build/eco2/src/rtl/pbs_reset_copy.sv",
     "build/eco2/src/rtl/pbs_sram_1p.sv",
     "build/eco2/src/rtl/pbs_rf_2p.sv",
     "build/eco2/src/rtl/pbs_acc_store.sv",

@@ -79,48 +79,34 @@ index f824b24..3442b26 100644
    always_ff @(posedge clk) begin
      if (rst) begin
 diff --git a/rtl/pbs_core.sv b/rtl/pbs_core.sv
-index fe81f61..54a1082 100644
+index fe81f61..1d3e10e 100644
 --- a/rtl/pbs_core.sv
 +++ b/rtl/pbs_core.sv
-@@ -54,18 +54,22 @@ module pbs_core #(
+@@ -50,7 +50,6 @@ module pbs_core #(
+ 
+   // resets and test
+   logic rst;
+-  logic port_rst;
    logic apb_rst;
    logic test_en;
  
-+  logic core_first_n;
-+
-   pbs_reset_sync u_core_reset_sync (
-     .clk       (core_clk),
-     .rst_n     (core_rst_n),
-     .test_mode (test_mode),
--    .rst       (rst)
-+    .rst       (rst),
-+    .first_n   (core_first_n)
+@@ -61,15 +60,6 @@ module pbs_core #(
+     .rst       (rst)
    );
  
 -  // a copy of the core reset for the port gates alone, so that they do not wait behind the
 -  // buffer tree of every synchronous reset
 -  pbs_reset_sync u_core_reset_sync_ports (
-+  // a second stage of the core reset for the port gates alone, so that they do not wait behind
-+  // the buffer tree of every synchronous reset. It shares the first stage, so that the ports and
-+  // the registers enter and leave reset on one edge.
-+  pbs_reset_copy u_core_reset_sync_ports (
-     .clk       (core_clk),
+-    .clk       (core_clk),
 -    .rst_n     (core_rst_n),
-+    .first_n   (core_first_n),
-     .test_mode (test_mode),
-     .rst       (port_rst)
-   );
-@@ -74,7 +78,8 @@ module pbs_core #(
+-    .test_mode (test_mode),
+-    .rst       (port_rst)
+-  );
+-
+   pbs_reset_sync u_apb_reset_sync (
      .clk       (apb_pclk),
      .rst_n     (apb_presetn),
-     .test_mode (test_mode),
--    .rst       (apb_rst)
-+    .rst       (apb_rst),
-+    .first_n   ()
-   );
- 
-   assign test_en = scan_en | test_mode;
-@@ -85,7 +90,6 @@ module pbs_core #(
+@@ -85,7 +75,6 @@ module pbs_core #(
    // configuration and registers
    logic        cfg_enable;
    logic [9:0]  cfg_steps;
@@ -128,7 +114,7 @@ index fe81f61..54a1082 100644
    logic        perf_clear;
    logic        tbl_we;
    logic        tbl_sel;
-@@ -170,6 +174,9 @@ module pbs_core #(
+@@ -170,6 +159,9 @@ module pbs_core #(
    logic [7:0]        key_rd_addr;
    logic [127:0]      key_rd_data;
    logic [1:0]        half_full;
@@ -138,7 +124,7 @@ index fe81f61..54a1082 100644
    logic              half_release;
    logic              release_half;
    logic              port_key_credit;
-@@ -346,13 +353,15 @@ module pbs_core #(
+@@ -346,13 +338,15 @@ module pbs_core #(
      .key_credit      (port_key_credit),
      .key_sender_up   (key_sender_up),
      .key_receiver_up (port_key_receiver_up),
@@ -155,7 +141,7 @@ index fe81f61..54a1082 100644
      .half_release    (half_release),
      .release_half    (release_half),
      .word_uncredited (key_word_uncredited),
-@@ -382,7 +391,6 @@ module pbs_core #(
+@@ -382,7 +376,6 @@ module pbs_core #(
      .rst              (rst),
      .cfg_enable       (cfg_enable),
      .cfg_steps        (cfg_steps),
@@ -163,7 +149,7 @@ index fe81f61..54a1082 100644
      .batch_start      (batch_start),
      .batch_count      (batch_count),
      .batch_steps      (batch_steps),
-@@ -407,6 +415,9 @@ module pbs_core #(
+@@ -407,6 +400,9 @@ module pbs_core #(
      .fft_out_tag      (fft_tag),
      .fft_out_index    (fft_index),
      .half_full        (half_full),
@@ -173,6 +159,23 @@ index fe81f61..54a1082 100644
      .half_release     (half_release),
      .release_half     (release_half),
      .wb_done          (wb_done),
+@@ -450,10 +446,11 @@ module pbs_core #(
+     .key_half_abandoned  (key_half_abandoned)
+   );
+ 
+-  // no transfer at the ports while the core is in reset
+-  assign in_ready = port_in_ready & ~port_rst;
+-  assign out_valid = port_out_valid & ~port_rst;
+-  assign key_credit = port_key_credit & ~port_rst;
+-  assign key_receiver_up = port_key_receiver_up & ~port_rst;
++  // no transfer at the ports while the core is in reset. The gates take the registers' own
++  // synchronized reset, so that both enter and leave reset on one edge.
++  assign in_ready = port_in_ready & ~rst;
++  assign out_valid = port_out_valid & ~rst;
++  assign key_credit = port_key_credit & ~rst;
++  assign key_receiver_up = port_key_receiver_up & ~rst;
+ 
+ endmodule
 diff --git a/rtl/pbs_key_port.sv b/rtl/pbs_key_port.sv
 index dbf4938..6a1796b 100644
 --- a/rtl/pbs_key_port.sv
@@ -313,51 +316,6 @@ index dbf4938..6a1796b 100644
    always_ff @(posedge clk) begin
      if (rst) begin
        key_receiver_up <= 1'b0;
-diff --git a/rtl/pbs_reset_copy.sv b/rtl/pbs_reset_copy.sv
-new file mode 100644
-index 0000000..50251c5
---- /dev/null
-+++ b/rtl/pbs_reset_copy.sv
-@@ -0,0 +1,18 @@
-+module pbs_reset_copy (
-+  input  logic clk,
-+  input  logic first_n,
-+  input  logic test_mode,
-+  output logic rst
-+);
-+
-+  logic held_n;
-+
-+  // second stage on the first stage of another reset synchronizer, so that both leave reset on
-+  // one edge
-+  always_ff @(posedge clk) begin
-+    held_n <= first_n;
-+  end
-+
-+  assign rst = ~held_n & ~test_mode;
-+
-+endmodule
-diff --git a/rtl/pbs_reset_sync.sv b/rtl/pbs_reset_sync.sv
-index bcff6fe..f398f96 100644
---- a/rtl/pbs_reset_sync.sv
-+++ b/rtl/pbs_reset_sync.sv
-@@ -2,7 +2,8 @@ module pbs_reset_sync (
-   input  logic clk,
-   input  logic rst_n,
-   input  logic test_mode,
--  output logic rst
-+  output logic rst,
-+  output logic first_n
- );
- 
-   logic meta_n;
-@@ -16,5 +17,6 @@ module pbs_reset_sync (
-   end
- 
-   assign rst = ~held_n & ~test_mode;
-+  assign first_n = meta_n;
- 
- endmodule
 diff --git a/rtl/pbs_sequencer.sv b/rtl/pbs_sequencer.sv
 index b105112..4f9fff9 100644
 --- a/rtl/pbs_sequencer.sv
