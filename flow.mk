@@ -386,6 +386,7 @@ ifdef ECO
 ECO_DIR := eco/$(ECO)
 ECO_BASE :=
 ECO_REUSE :=
+ECO_SHIFT_BUFFER :=
 include $(ECO_DIR)/eco.mk
 ECO_BUILD := $(BUILD)/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
@@ -448,11 +449,12 @@ eco: $(ECO_STAGE_DIR)/6_final.gds
 
 $(ECO_STAGE_DIR)/.eco.sum: $(ECO_START_DIR)/6_final.def $(ECO_PATCH_DIR)/eco_patch.tcl FORCE
 	$(call checksums,$(ECO_START_DIR)/6_final.def $(ECO_PATCH_DIR)/eco_patch.tcl $(INIT_FILES) flow/lib/summary.tcl \
-	flow/lib/eco_functional.tcl $(BLOCK_DIR)/eco.tcl $(ECO_STAGE_FILES),)
+	flow/lib/eco_functional.tcl $(BLOCK_DIR)/eco.tcl $(ECO_STAGE_FILES),$(ECO_SHIFT_BUFFER))
 
 $(ECO_STAGE_DIR)/6_final.def: $(ECO_STAGE_DIR)/.eco.sum
 	@mkdir -p $(ECO_STAGE_DIR)
 	$(STAGE_ENV) STAGE_DIR=$(ECO_STAGE_DIR) ECO_START=$(ECO_START_DIR)/6_final.def ECO_PATCH=$(ECO_PATCH_DIR)/eco_patch.tcl \
+	ECO_SHIFT_BUFFER=$(ECO_SHIFT_BUFFER) \
 	/usr/bin/time -a -o $(ECO_STAGE_DIR)/run_times.log -f 'eco %e s %M kB' $(PNR) flow/lib/eco_functional.tcl \
 	> $(ECO_STAGE_DIR)/eco.log 2>&1 || { tail -20 $(ECO_STAGE_DIR)/eco.log; exit 1; }
 	@cat $(ECO_STAGE_DIR)/reports/eco_summary.rpt

@@ -924,10 +924,15 @@ if {[llength $registers]} {
     if {[$output getNet] eq "NULL"} {
       $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
     }
+    # With ECO_SHIFT_BUFFER = held, the wire from a start cell's output to the new flop gets a
+    # buffer beside that cell at any length, so that no functional net of the start layout
+    # carries the added wire.
+    set joins [expr {$driver ne "NULL" && [dict exists $start_cells [[$driver getInst] getName]]
+                     && [info exists ::env(ECO_SHIFT_BUFFER)] && $::env(ECO_SHIFT_BUFFER) eq "held"}]
     set buffered 0
-    foreach {driver_net load far driver_place} [list [$output getNet] $scan_in [distance $place $after_place] $place \
-        $old [$inst findITerm SI] [distance $before_place $place] $before_place] {
-      if {$far > $max_wire_length} {
+    foreach {driver_net load far driver_place held_net} [list [$output getNet] $scan_in [distance $place $after_place] $place 0 \
+        $old [$inst findITerm SI] [distance $before_place $place] $before_place $joins] {
+      if {$far > $max_wire_length || $held_net} {
         incr scan_buffers
         incr buffered
         # the numbers go on after the buffers of an earlier ECO
