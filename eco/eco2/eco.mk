@@ -20,3 +20,6 @@ ECO_OWN_RUNS := reset_ports
 
 # the sequencer's ports of this ECO in the wrappers of the own proofs (make eco-formal)
 ECO_FORMAL_SED := s/\.key_steps (), /.half_ok, .key_first_half (), .half_want (), /; s/^\(  input logic \[1:0\] *half_full,\)/\1\n  input logic [1:0]  half_ok,/
+
+# every new flop's shift wire from a release cell starts at a buffer beside that cell
+ECO_SHIFT_BUFFER := held
