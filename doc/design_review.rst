@@ -310,9 +310,10 @@ are the ``+test=NAME`` entries of the top-level testbench.
      - The ports' gating and the registers take ``core_rst_n`` through first stages of their own,
        which can resolve a cycle apart, and RTL simulation cannot show it.
      - high
-     - The ports' second stage takes the registers' first stage.
+     - The ports are gated by the registers' own synchronized reset, and the ports' synchronizer
+       is removed.
      - ``make eco-own-bench`` (run ``reset_ports``, with the registers' first stage forced a cycle
-       early; it fails on release 1.1), and sign-off's crossing check with the one first stage
+       early; it fails on release 1.1), and sign-off's crossing check with one synchronizer
    * - E9
      - Where the ECO stage takes back its second round, the final report and the flow's gate read
        the dropped round's router report.

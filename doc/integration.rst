@@ -28,7 +28,7 @@ For chip integration:
   with new flops and routes about 1,500 nets again, so clock arrivals and port timing move
   slightly throughout, and the files differ in many small figures and in the reference pins that
   the port budgets name. A top level built on earlier views must be timed again on these.
-- Each ECO's new flops join the scan chains, and release 1.2 also takes twelve flops out, so the
+- Each ECO's new flops join the scan chains, and release 1.2 also takes eleven flops out, so the
   count and parity of every chain change (see *Scan*).
 - From release 1.2, the core takes the copy of ``CTRL`` and ``STEPS`` after a core reset only
   once the APB side has run five ``apb_pclk`` cycles out of reset, so ``apb_pclk`` must run
@@ -440,7 +440,7 @@ release run r25).
      - 179
      - odd
 
-In release 1.2 chains 1, 3, 7 and 8 hold 2,218 flops (even parity), the other ``core_clk`` chains
+In release 1.2 chains 0, 1, 3 and 7 hold 2,218 flops (even parity), the other ``core_clk`` chains
 2,217 (odd) and chain 15 holds 180 (even).
 
 In each ECO a new flop sits in its chain between the two flops where the chain passed nearest,
@@ -451,7 +451,7 @@ Because the counts must stay within one, chains that run far from the changed un
 flops too, and their shift wires reach up to 368 um, with buffers on them (``make
 eco-scan-shift`` passes every chain of each ECO's netlist).
 
-The reset synchronizers (six flops, five from release 1.2) are outside the chains.
+The reset synchronizers (six flops, four from release 1.2) are outside the chains.
 
 Power
 =====
@@ -565,29 +565,29 @@ of release 1.0.
      - 160,763
      - 6bca85d28d74755f
    * - ``pbs_core_slow.lib``
-     - 1,498,522
-     - d04ee3c9bebf226b
+     - 1,497,746
+     - 4033733e4ce2a187
    * - ``pbs_core_fast.lib``
-     - 1,529,425
-     - 9691ea5916ce0ed5
+     - 1,523,165
+     - 5ec9006f172bc540
    * - ``pbs_core_typical.lib``
-     - 1,534,688
-     - 742e85379ee11fb3
+     - 1,519,949
+     - d63c6ef9650e5665
    * - ``pbs_core_func_slow.sdc``
-     - 234,610
-     - d491b0c7a86bbb03
+     - 245,972
+     - 47d375c4193412fc
    * - ``pbs_core_func_fast.sdc``
-     - 252,964
-     - e96377a5501bf74a
+     - 234,444
+     - 17145e719dc16a9f
    * - ``pbs_core_func_typical.sdc``
-     - 253,133
-     - 002c9c1bbe5db2f1
+     - 235,531
+     - 12d60830b55aa6d0
    * - ``pbs_core_shift_slow.sdc``
-     - 242,048
-     - 7061560c87306296
+     - 241,174
+     - c5338d6a074f431c
    * - ``pbs_core_shift_fast.sdc``
-     - 244,670
-     - f97a2e2a986bf094
+     - 243,630
+     - acef4344ab53010b
    * - ``pbs_core_shift_typical.sdc``
-     - 242,217
-     - 46ba7de208996210
+     - 242,095
+     - 00138fe596db2a8e

@@ -290,8 +290,8 @@ reset. On release 1.0 a ``PERF_CLEAR`` write with [1] set clears what [0] says a
 and ``STATUS`` [10] reads 0.
 
 Release 1.2 changes no register. It keeps each key half's GGSW index and uses the halves by index
-(see *Credits*), takes the copy after a core reset as *Resets* describes, and gates the ports from
-the same first synchronizer stage as the core's registers.
+(see *Credits*), takes the copy after a core reset as *Resets* describes, and gates the ports with
+the reset of the core's registers.
 
 ``CTRL`` and ``STEPS`` are copied to the core together after each write to either, and both
 values come into force in the core on the same ``core_clk`` edge. The copy starts at the rising

@@ -347,8 +347,7 @@ Units
      - APB slave on ``apb_pclk``, handshake to ``core_clk``, table loading; from release 1.1 also
        the ``KEY_ERRORS`` counters beside the handshake's read answer
    * - wrappers
-     - ``pbs_sram_1p``, ``pbs_rf_2p``, ``pbs_clock_gate``, ``pbs_sync``, ``pbs_reset_sync``, and
-       from release 1.2 ``pbs_reset_copy``
+     - ``pbs_sram_1p``, ``pbs_rf_2p``, ``pbs_clock_gate``, ``pbs_sync``, ``pbs_reset_sync``
      - every macro, clock gate and synchronizer is instantiated through these
 
 Release 1.1 adds the ``KEY_ERRORS`` register by a functional ECO on the layout of release 1.0
@@ -369,8 +368,8 @@ index of its word 0 and loads the free half of the current rotation first, a slo
 a half that holds the index wanted there, and a full half that holds another one is emptied. The
 register block's core side takes no request after a core reset until the APB side has run five
 ``apb_pclk`` cycles out of reset, so that an APB reset that overlaps the core reset takes effect
-before the copy of the registers. The second reset stage of the ports takes the first stage of
-the core's reset synchronizer. The ECO adds 78 flops and removes 12.
+before the copy of the registers. The core's ports are gated by the reset of its registers, and
+the ports' own reset synchronizer is removed. The ECO adds 78 flops and removes 13.
 
 Planned size
 ------------
@@ -521,8 +520,8 @@ and acknowledge handshake with held data, and at two-flop synchronizers for stat
 
 Each reset input is synchronized in its own domain by two flip-flops, assertion and release
 alike, so that every port and every register enters and leaves reset on a clock edge. From
-release 1.2 the gates of the core's ports take a second stage of their own on the first stage of
-the core's synchronizer, so that they enter and leave reset on the edge of its registers. All
+release 1.2 the gates of the core's ports take the reset of its registers, so that both enter
+and leave reset on one edge. All
 functional registers reset synchronously from the synchronized reset, and every clock-gate
 enable is forced on while it is asserted. The reset synchronizers are left out of the scan
 chains. The minimum reset lengths and what each reset does alone are given in the interface
