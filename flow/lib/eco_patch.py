@@ -626,10 +626,10 @@ def main():
     # gate outputs of the release that the layout still holds, by structure
     reused = {}
     if args.reuse:
-        held = set(re.findall(r"^\s*\w+\s+\\?(\S+)\s*\(", open(args.reuse).read(), flags=re.M))
+        layout_cells = set(re.findall(r"^\s*\w+\s+\\?(\S+)\s*\(", open(args.reuse).read(), flags=re.M))
         for old_net, signature in old_signatures.memo.items():
             driver = old.driver.get(old_net)
-            if driver and driver[0] == "cell" and not old.is_boundary(driver[1]) and driver[1] in held:
+            if driver and driver[0] == "cell" and not old.is_boundary(driver[1]) and driver[1] in layout_cells:
                 reused.setdefault(signature, (driver[1], driver[2]))
 
     def resolve(net, reuse=True):
