@@ -291,3 +291,13 @@ Area is standard-cell area without macros.
      - +10.9 at FF
      -
      - 0 router violations
+   * - `release run of 1.2 <r28_release_1_2.rst>`_
+     - 4a64948 (releases 1.0 and 1.1 built from an empty folder, both equal to their releases)
+     - ECO 2 on the 1.1 layout, final and views; sign-off under the ECO's configuration stopped with routing unfinished: 28 checks passed, no verdict; every own check passed
+     - 225,760
+     - 30,027
+     - +0.5 (flow)
+     - 0
+     - +7.3 at FF (flow)
+     - the release's; the ECO routes 1,650 nets again
+     - 0 router violations; DRC deck and LVS pass; routing check not ended

@@ -7,96 +7,109 @@ implemented flat on ASAP7 for 1.35 GHz at SS (0.63 V, 100 C), and its flow is th
 flow library (`flow/lib`, described in `doc/flow.rst`) that the other blocks of the die will
 adopt. The die carries 32 copies.
 
-![pbs_core after ECO 1, routing and fill](doc/images/pbs_core_eco1_routed.png)
+![pbs_core after ECO 2, routing and fill](doc/images/pbs_core_eco2_routed.png)
 
-*pbs_core of release 1.1 after ECO 1, routing and fill, drawn from the ECO's layout of run r26
-(`runs/r26_release_1_1.rst`), commit 86506b6: the accumulator banks at the west ends of the
+*pbs_core of release 1.2 after ECO 2, routing and fill, drawn from the ECO's layout of run r28
+(`runs/r28_release_1_2.rst`), commit 4a64948: the accumulator banks at the west ends of the
 north and south edges, the key banks along the north edge, the FFT-domain accumulators at the
 east under the MAC band, the delay lines in the middle, the digit buffers and tables on the
-south edge. The supply wires are not drawn. ECO 1's cells lie among the released ones and do not
-show at this scale; release 1.0's picture (run r25) is `doc/images/pbs_core_routed.png`.*
+south edge. The supply wires are not drawn. The ECOs' cells lie among the released ones and do
+not show at this scale; the pictures of releases 1.0 (run r25) and 1.1 (run r26) are
+`doc/images/pbs_core_routed.png` and `doc/images/pbs_core_eco1_routed.png`.*
 
 ## Status
 
-**Release 1.1 is commit 86506b6.** Its release run r26 (`runs/r26_release_1_1.rst`) built release
-1.0 from an empty build folder at the flow's six threads (its final DEF, netlist, SPEF and GDS
-equal run r25's byte for byte), applied ECO 1, built and committed the ECO's views, and ran
-`make signoff`: the sign-off command under `signoff/pbs_core_eco1.toml` gave **SIGNOFF PASS**
-(30 checks passed, `frozen` included), and every own check that applies to the ECO's layout
-passed. The committed views of release 1.0 still pass `rebuilt` under `signoff/pbs_core.toml`.
-The commits after 86506b6 add the run's record, its report excerpts, the layout picture and the
-documents, and change only the order of the CI target (the patched copy is made before its two
-groups start), which no stage and no check of the run reads.
+**Release 1.2 (ECO 2) is built but not yet signed off.** Its release run r28
+(`runs/r28_release_1_2.rst`) ran `make signoff` on commit 4a64948 under
+`signoff/pbs_core_eco2.toml`: 28 checks passed and one had nothing to judge (antenna), every
+own check that applies to the ECO's layout passed, and the command's `routing` check, with
+`levels`, `goals`, `faults` and `record`, had not ended when the session had to stop, 2 h 37 min
+into the run. The run was stopped there, so there is no verdict: the whole run must be made again
+on this layout (`make signoff`). The commits after 4a64948 add documents and the correction of a
+figure in the ECO patch's JSON report, which no stage reads.
 
-**Release 1.0 is commit 1458ac1**, signed off by its release run r25 (`runs/r25_release.rst`):
-SIGNOFF PASS with 29 checks and every own check passed. `make signoff-1.0` signs it off again,
-and its committed views are in `views/1.0`.
+**Release 1.1 is commit 86506b6** and stays the signed-off release: run r26 gave SIGNOFF PASS with
+30 checks. **Release 1.0 is commit 1458ac1**, signed off by run r25 (29 checks). `make
+signoff-1.1` and `make signoff-1.0` sign them off again; their views are in `views/1.1` and
+`views/1.0`. In run r28 release 1.0 was rebuilt in an empty folder (its final DEF equal to runs
+r25 and r26, its committed views passing `rebuilt`) and ECO 1 on it, whose final DEF, netlist,
+SPEF and GDS stayed unchanged through every change of the flow library's ECO scripts.
 
-**Release 1.1 is release 1.0 with ECO 1** (`eco/eco1/README.rst`): the read-only register
-`KEY_ERRORS` at 0x038 counts key words that arrive with no credit outstanding and partly
-written key halves that are abandoned, `PERF_CLEAR` [1] clears it and `STATUS` [10] shows it
-(interface description, *Key error counters*). It is a functional ECO on release 1.0's routed
-and filled layout: the frozen RTL, testbench, scripts and settings stay as released, and
-`make` still rebuilds release 1.0 byte for byte. Ports, pins, outline, clocks, modes and
-constraints are unchanged, the abstract equals release 1.0's, and no released cell moved.
+**Release 1.2 is release 1.1 with ECO 2** (`eco/eco2/README.rst`), which repairs three defects
+of release 1.1: after both resets at their minimum lengths the core now has `ENABLE` 0 and
+`STEPS` 630 in force (the copy after a core reset waits until the APB side has run five
+`apb_pclk` cycles out of reset); step r of every batch uses BK_r whatever `STEPS` the batch
+before had (each key half keeps the index of its GGSW's word 0, the sequencer names the index
+each half must hold, and a stale half is emptied); and the four gated port outputs take the
+registers' own synchronized reset, so they enter and leave reset on the registers' edge. It is a
+functional ECO on release 1.1's routed and filled layout: the frozen RTL, testbench, scripts and
+settings stay as released, the patches are in `eco/`, and `make` rebuilds releases 1.0 and 1.1
+byte for byte. Ports, pins, outline, clocks, modes, constraints and registers are unchanged, the
+abstract equals release 1.0's, and no released cell moved or changed size. Release 1.2 also
+brings two checks of the flow's gate: the router report of a dropped ECO round, and the SLVT
+share of the final layout (the table below).
 
 Open, in `signoff/pending` with figures and causes:
 
-- **Mutant survivors**: 27 of 30 and 17 of 20 caught under both configurations, against bars of
-  26 and 14, with the same six survivors. Survivors 20, 21, 91, 92 and 95 are answered by the
-  project's proofs in `make formal` (two under stated assumptions) and 22 by an argument only;
-  sign-off decides none of them. The draw put no mutant into ECO 1's logic.
+- **Whole sign-off of release 1.2**: the routing check and the checks after it did not end in
+  run r28 (above).
+- **Mutant survivors**: under each of the three configurations the mutant check passes its bars
+  (26 of 30 and 14 of 20) with the same six mutants surviving. The project's proofs in
+  `make formal` and `make eco-formal` answer five of them (two under stated assumptions) and an
+  argument the sixth; sign-off decides none of them. The draws put no mutant into the ECOs'
+  logic.
 
 Weaknesses that no check closes:
 
-- Release 1.0 has no spare cells, so ECO 1 places new cells in free sites and routes the changed
-  nets on every layer; it is not a metal-only change. A later revision should carry spare cells.
+- Releases 1.0 and 1.1 have no spare cells, so each ECO places new cells in free sites and
+  routes the changed nets on every layer; neither is a metal-only change.
+- The ECO's structural patch rebuilds whole cones: ECO 2 changes a single term of the register
+  channel's `take`, and the 32 bits of its read answer and the 32 `KEY_ERRORS` bits are rebuilt
+  with it, so it adds 1,105 cells and removes 557.
+- ECO 2's new flops load leaves of the `core_clk` tree; the flow's setup margin at SS is +0.5 ps.
 - The scan chains must stay within one flop of each other, so chains that run far from the
-  register block take new flops too; their shift wires reach 368 um, with buffers.
-- The bench places a `PERF_CLEAR` clear only within about 88 core cycles, so a clear that also
-  counted the event of its own cycle (against the interface description) passes `key_errors`.
-  The run allows up to four cycles from the port to the count, a bench assumption. After each
-  core reset the first read of `KEY_ERRORS` completed without `apb_pslverr`, so the refused
-  case of that window was not exercised.
-- The patched testbench's run `key_errors` is an extra bench, since the bench takes twelve runs
-  at most: coverage and mutants count it, while sign-off's gate-level check runs the twelve
-  release runs on the ECO's netlists, and the new register rests on the equivalence proofs there.
-- `check-model` missed on `out_valid` on run r23 (4.7 and 5.8 ps) and has passed since the east
-  port stage moved to its pins; the cause of that gap was not traced.
+  changed units take new flops; their shift wires reach 368 um (release 1.1), with buffers.
+- `reset_ports` forces a flop inside the core, which the sign-off bench does not allow, so it
+  runs in `make eco-own-bench` only, on the RTL; its release-edge half cannot fail release 1.1.
+- `min_reset` checks `STEPS` 630 in force at its ports only where the earlier `STEPS` was 1; the
+  other rounds rest on the `TABLE_IM` write and the key credits.
+- The bench places a `PERF_CLEAR` clear only within about 88 core cycles (`key_errors`).
+- The patched bench's runs `key_errors` and `key_order` are extra benches, since the bench takes
+  twelve runs at most: coverage and mutants count them, while sign-off's gate-level check runs
+  the twelve release runs on the ECO's netlists, and the new logic rests on the equivalence
+  proofs there.
 - 28 clock nets with a 64 nm M7 spacing rule lie 32 nm from the top level's M7 tracks; no check
-  covers this.
-- `in_valid` and `in_ready` sit about 100 um from `in_data` on the west edge.
-- The global route's own repair can still leave wires over 50 um.
-- The view SDCs at SS differ from the block's own by up to 1.60 ps (release 1.0), within the
-  stated 2 ps, because the plain timer counts the macros' clock pins into the mean clock arrival.
+  covers this. `in_valid` and `in_ready` sit about 100 um from `in_data` on the west edge.
 - Power and IR drop rest on the macros' typical-only views, so they are estimates.
 
 Not run: flat timing with a top level (none exists yet), the DRC deck beyond the windows that
-the command samples, a CI rehearsal of the head (`make ci` now runs both releases' steps in two groups side by side; this landing's CI run is its first whole run), and the global-route correlation and
-stage margins on the ECO's layout, which judge stages that the ECO does not run.
+the command samples, toggle coverage on the patched RTL, a CI rehearsal of the head, and the
+global-route correlation and stage margins on the ECOs' layouts, which judge stages that an ECO
+does not run.
 
-Targets of release 1.1 from its release run r26 (`runs/r26_release_1_1.rst`), `make signoff` on 86506b6 under `signoff/pbs_core_eco1.toml`; release 1.0's are in `runs/r25_release.rst`.
+Targets of release 1.2 from run r28 (`runs/r28_release_1_2.rst`), `make signoff` on 4a64948 under `signoff/pbs_core_eco2.toml`, stopped before its routing check ended; release 1.1's are from run r26 and release 1.0's are in `runs/r25_release.rst`. "passed" marks a sign-off check of run r28 that passed, which signs nothing off while the run has no verdict.
 
-| target | specification | measured, release 1.1 | release 1.0 (r25) | state |
+| target | specification | measured, release 1.2 | release 1.1 (r26) | state |
 | --- | --- | --- | --- | --- |
 | cycles per external product | 1,536 | 1,536 (bench `workload`) | 1,536 | met |
 | step latency | under 4,000 cycles | 3,372 (bench `workload`) | 3,372 | met |
-| setup at SS, 5% OCV, 22 ps uncertainty | 740.7 ps, both modes | +10.0 ps WNS (sign-off timing), +3.3 ps in the flow | +10.9 ps | signed off |
-| hold at SS and FF, 8 ps uncertainty | no violation | +10.4 ps WNS at FF (sign-off timing) | +10.4 ps | signed off |
-| slew, capacitance, fanout | Liberty limits | none over (sign-off electrical check) | none over | signed off |
-| router violations, DRC, LVS | none | 0 router violations; the sign-off routing check, the DRC deck and LVS pass | the same | signed off |
-| static IR drop | at most 3% per rail, fed at the bumps | 2.41% VDD, 2.72% VSS | 2.41% VDD, 2.72% VSS | signed off |
-| power | stated | 342.2 mW on the bench's workload at TT with the specification's added macro power (176 mW in the macros); estimates, since the macros' views are typical only | 342.1 mW | stated |
-| ECO: cells added, removed, resized, moved; nets routed again | at most 950 added, none moved (the configuration's goals) | 928 added, 267 removed, 0 resized, 0 moved; 1,893 nets routed again (sign-off's `frozen` check) | - | signed off |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed cells | all seven items pass against release 1.0's layout | - | signed off |
-| cells | about 85,000 in the requirements; 190,000 planned (the specification's Planned size) | 188,993 synthesized from the patched RTL besides the macros, 225,212 in the ECO's layout | 189,694 and 224,551 | within the plan |
-| die area | at most 93,700 um2 | 93,689 um2, the outline of release 1.0 | 93,689 um2 | signed off |
-| per-layer R and C against OpenRCX | within 5% | every layer within 2.3% (M6 C) | within 2.3% | met |
-| clock skew | reported | `core_clk` 35.9 ps at SS (329.9 to 365.9 ps), no untimed sink | 36.9 ps | reported |
-| equivalence, scan shift | proved, all 16 chains | the patched RTL to its synthesis (124.5 s) and to the ECO's final netlist (162.9 s) proved; sign-off's `equiv` and `rtl` pass; 16 chains pass | proved; 16 chains | met |
-| abstract, timing models, view SDCs | the top's M7 tracks open; within the integration notes' tolerances | the abstract equals release 1.0's; `check-abstract` passes in R0 and MY; `check-model` within 1.13 ps; `check-view-constraints` within 0.78 ps | within 1.02 and 1.60 ps | met |
-| testbench, coverage, mutants | pass in under 40 s, 90% lines and branches, bars | the twelve release runs on the patched RTL and both netlists and `key_errors` pass, lines 99.93%, branches 99.36%, mutants 27 of 30 and 17 of 20 | 12 runs, 99.78% and 99.13% | signed off |
-| toggle coverage | reported | not measured on the patched RTL | 98.67% of the points that can toggle | reported for 1.0 |
+| setup at SS, 5% OCV, 22 ps uncertainty | 740.7 ps, both modes | +0.5 ps in the flow; sign-off timing passed, its figure not recorded, since the stopped run wrote no report | +10.0 ps | passed |
+| hold at SS and FF, 8 ps uncertainty | no violation | +7.3 ps at FF in the flow; sign-off timing passed, its figure not recorded, since the stopped run wrote no report | +10.4 ps | passed |
+| slew, capacitance, fanout | Liberty limits | none over (sign-off electrical check) | none over | passed |
+| router violations, DRC, LVS | none | 0 router violations; the DRC deck and LVS pass; the sign-off routing check had not ended | all pass | open |
+| static IR drop | at most 3% per rail, fed at the bumps | sign-off `ir` passed; figures not recorded, since the stopped run wrote no report | 2.41% VDD, 2.72% VSS | passed |
+| power | stated | sign-off `power` passed; figure not recorded, since the stopped run wrote no report | 342.2 mW | open |
+| SLVT cells | at most 25% of cells | 47,482 of 225,760 (21.03%, the flow's gate on the final layout) | 47,095 of 225,212 (20.91%) | met |
+| ECO: cells added, removed, resized, moved; nets routed again | at most 1,150 added, none moved (the configuration's goals) | 1,105 added, 557 removed, 0 resized, 0 moved, 1,650 nets routed again (the ECO stage); the `goals` check had not ended | 928, 267, 0, 0; 1,893 | open |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed cells | all seven items pass against release 1.1's layout | pass against 1.0 | passed |
+| cells | about 85,000 in the requirements; 190,000 planned (the specification's Planned size) | 189,822 synthesized from the patched RTL besides the macros, 225,760 in the ECO's layout | 188,993 and 225,212 | within the plan |
+| die area | at most 93,700 um2 | 93,689 um2, the outline of release 1.0 | 93,689 um2 | met |
+| per-layer R and C against OpenRCX | within 5% | every layer within 2.7% (M6 C) | within 2.3% | met |
+| clock skew | reported | `core_clk` 34.5 ps at SS (331.2 to 365.7 ps), no untimed sink | 35.9 ps | reported |
+| equivalence, scan shift | proved, all 16 chains | the patched RTL to its synthesis and to the ECO's final netlist proved; sign-off's `equiv` and `rtl` pass; 16 chains pass | proved; 16 chains | met |
+| abstract, timing models, view SDCs | the top's M7 tracks open; within the integration notes' tolerances | the abstract equals release 1.0's; `check-abstract` passes in R0 and MY; `check-model` and `check-view-constraints` pass | the same | met |
+| testbench, coverage, mutants | pass in under 40 s, 90% lines and branches, bars | the twelve release runs (`min_reset` as patched) on the patched RTL and both netlists, `key_errors` and `key_order` pass; coverage passed with only the 129 unread twiddle arms left out (by the design's own bench alone 99.6% of lines and 99.0% of branches in an earlier function run of ECO 2); mutants passed, six survivors | 99.93% and 99.50% counted the same way | passed |
+| toggle coverage | reported | not measured on the patched RTL | not measured | reported for 1.0 |
 
 The arithmetic's known limitation, from the specification's error bound: the required 16-bit
 key alone gives an error of 0.22 of the torus (rms) per product, so a bootstrapped sample does
@@ -120,32 +133,35 @@ The test command, which CI runs (`.ci/run` installs what it needs first):
     make ci
 
 It runs two groups side by side. The function group runs the model's tests, the four-state reset
-check, the own proofs, and `signoff run --only lock,design,bench,coverage,mutants` under both
-configurations (release 1.0's and ECO 1's). The layout group builds release 1.0 at full size
-through the final extraction with its floorplan, scan, technology and routing checks,
-`signoff run --early` on the placed layout, the flow's gate and the equivalence check, then
-ECO 1 on it through detailed routing, fill and extraction with the same checks on the ECO's
-layout and netlist (`eco-` targets), the scan shift, the four-state reset check on the patched
-RTL and the check of the committed `[frozen]` table.
+check, the own proofs on the release RTL and on ECO 2's (`eco-formal`), `signoff run --only
+lock,design,bench,coverage,mutants` under release 1.0's and ECO 2's configurations, and the
+patched bench's run that looks inside the core (`eco-own-bench`). The layout group builds
+release 1.0 at full size through the final extraction with its floorplan, scan, technology and
+routing checks, `signoff run --early` on the placed layout, the flow's gate and the equivalence
+check, then ECO 1 and ECO 2 on it through detailed routing, fill and extraction with the same
+checks on ECO 2's layout and netlist (`eco-` targets), the scan shift, the four-state reset
+check on the patched RTL and the check of the committed `[frozen]` table.
 
-`make signoff` signs off the latest release, 1.1: from a clean checkout it builds release 1.0 to
-GDS, applies ECO 1 (`make eco1`), builds the ECO's views, and runs `signoff run
-signoff/pbs_core_eco1.toml --record` at the flow's six threads with every own check that applies
-to the ECO's layout beside it; any miss fails it. `make signoff-1.0` signs off release 1.0 as
-run r25 did. Both run outside CI; a whole run takes about 3 hours 46 minutes, most of it the
-command's routing check. `doc/flow.rst` lists the stages, the ECO's targets, their make targets
+`make signoff` signs off the latest release, 1.2: from a clean checkout it builds release 1.0 to
+GDS, applies ECO 1 and ECO 2 (`make eco2`), builds the ECO's views, and runs `signoff run
+signoff/pbs_core_eco2.toml --record` at the flow's six threads with every own check that applies
+to the ECO's layout beside it; any miss fails it. `make signoff-1.1` and `make signoff-1.0` sign
+off the earlier releases as runs r26 and r25 did. All run outside CI; a whole run took about four
+hours in run r26, most of it the command's routing check, and run r28 was stopped after 2 h 37
+min with that check still running. `doc/flow.rst` lists the stages, the ECO's targets, their make targets
 and the own checks.
 
 The views for chip integration are built with
 
-    make views        # release 1.0, into build/flow/pbs_core/views
-    make eco-views    # release 1.1, into build/eco1/flow/pbs_core/views
+    make views                # release 1.0, into build/flow/pbs_core/views
+    make ECO=eco1 eco-views   # release 1.1, into build/eco1/flow/pbs_core/views
+    make eco-views            # release 1.2, into build/eco2/flow/pbs_core/views
 
 as GDS, abstract, a Liberty model for each corner, netlist, SPEF and a resolved SDC for each mode
 and corner. The abstract, the models and the SDCs of each release are also committed, in
-`views/1.0` and `views/1.1`, and sign-off holds them equal to the views just built. At six
-threads the flow rebuilds every view byte for byte. `doc/integration.rst` says what they contain,
-what release 1.1 changes and what the top level must provide.
+`views/1.0`, `views/1.1` and `views/1.2`, and sign-off holds them equal to the views just built.
+At six threads the flow rebuilds every view byte for byte. `doc/integration.rst` says what they
+contain, what the later releases change and what the top level must provide.
 
 `build/` is the output folder; link it to a cache folder if you like.
 
@@ -155,13 +171,13 @@ what release 1.1 changes and what the top level must provide.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `pbs_core` is the top (release 1.0, frozen) |
 | `tb/` | self-checking top-level testbench and macro simulation models (release 1.0, frozen) |
-| `eco/` | functional ECOs on the released layout: `eco1` (release 1.1), with its RTL and testbench patches, design description and notes |
+| `eco/` | functional ECOs on the released layouts: `eco1` (release 1.1, on 1.0) and `eco2` (release 1.2, on 1.1), each with its RTL and testbench patches, design description, make settings and notes |
 | `model/` | bit-exact reference model, its case generator and bootstrap check |
 | `tests/` | model tests, generated cases, unit benches, the four-state reset check, the own proofs |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the Tcl flow library (`flow/lib`) and the block's own files (`flow/pbs_core`) |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configurations of both releases, locked limits, generated IR feed points and `[frozen]` table, pending items |
+| `signoff/` | sign-off configurations of the three releases, locked limits, generated IR feed points and `[frozen]` tables, pending items |
 | `views/` | the handed-over abstract, timing models and view constraints of each release |
 | `doc/` | specification, interface, unit signals, integration notes, review results, flow reference |
 | `runs/` | run table and records; `runs/signoff.csv` holds the whole runs' figures |
