@@ -37,7 +37,7 @@ For chip integration:
   the same registers (interface description, *Revisions*).
 
 The figures in the sections below are release 1.0's, from its release run r25, unless a section
-gives those of the later releases as well. The ECOs' own checks in the release runs r26 and r28
+gives those of the later releases as well. The ECOs' own checks in the sign-off runs r26 and r29
 hold the views of releases 1.1 and 1.2 to the same tolerances (*Timing models*).
 
 Footprint and placement
@@ -305,10 +305,12 @@ from the east port stage, whose registers and clock gate are fixed beside the ``
 The reset inputs carry only a maximum-delay bound to their synchronizers, so no hold check
 applies to them.
 
-Inside the block the worst hold slack is +10.4 ps at FF in the sign-off command's timing (release
-run r25), above the flow's hold margin of 10 ps. On this kit, hold inside a block can read 4 to 6 ps worse in flat timing at the top
-than in the block alone, so the margin is what the top may lose there before a hold buffer is
-needed.
+Inside the block the worst hold slack at FF in the sign-off command's timing is +10.4 ps in
+releases 1.0 and 1.1 (runs r25 and r26), above the flow's hold margin of 10 ps, and +5.5 ps in
+release 1.2 (run r29), on a shift path inside a transform lane. On this kit, hold inside a block
+can read 4 to 6 ps worse in flat timing at the top than in the block alone, so the margin is what
+the top may lose there before a hold buffer is needed. Release 1.2's 5.5 ps lies within that
+range, so a top level with release 1.2 must time the block's hold flat.
 
 The view constraints (``pbs_core_MODE_CORNER.sdc`` among the views, for modes ``func`` and
 ``shift`` at corners ``slow``, ``fast`` and ``typical``) are the block's constraints as signed off,

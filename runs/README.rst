@@ -301,3 +301,13 @@ Area is standard-cell area without macros.
      - +7.3 at FF (flow)
      - the release's; the ECO routes 1,650 nets again
      - 0 router violations; DRC deck and LVS pass; routing check not ended
+   * - `whole sign-off of release 1.2 <r29_release_1_2_signoff.rst>`_
+     - 3b62464 (run r28's layout)
+     - ECO 2's final layout and views; whole sign-off under the ECO's configuration: PASS, 30 checks passed, every own check passed
+     - 225,760
+     - 30,027
+     - +0.5 (sign-off +7.3)
+     - 0
+     - +7.3 at FF (sign-off +5.5)
+     - the release's; the ECO routes 1,650 nets again
+     - 0 router violations; routing, DRC deck (stock classes only) and LVS pass

@@ -170,6 +170,8 @@ compare points on random cycles, as in run r26. The ``routing`` check was still 
 with ``levels``, ``goals``, ``faults`` and ``record`` after it, when the session had to stop; the
 run was stopped at about 10:55 and gave no verdict and no report, so its slack, drop, power and
 coverage figures are not recorded here. Release 1.2 is not signed off.
+The whole run was made again on this layout as run r29 (*Whole sign-off of release 1.2*),
+which passed.
 
 Own checks
 ==========

@@ -37,3 +37,22 @@ pbs_core_eco1,setup_slack_ns,0.009997
 pbs_core_eco1,synth_cells,188993
 pbs_core_eco1,timed_endpoints,141954
 pbs_core_eco1,wire_length_um,1.58557e+06
+pbs_core_eco2,bench_cycles,27654
+pbs_core_eco2,bench_ext_product_cycles,1536
+pbs_core_eco2,bench_product_cycles,1536
+pbs_core_eco2,bench_step_latency_cycles,3372
+pbs_core_eco2,bench_workload_end_ns,107592
+pbs_core_eco2,bench_workload_start_ns,87100
+pbs_core_eco2,cell_area_um2,30027.4
+pbs_core_eco2,core_area_um2,88391.6
+pbs_core_eco2,die_area_um2,93688.7
+pbs_core_eco2,excepted_endpoints,1150
+pbs_core_eco2,exceptions,20
+pbs_core_eco2,hold_slack_ns,0.005547
+pbs_core_eco2,max_delays_ns,14.7407
+pbs_core_eco2,period_ns,0.7407
+pbs_core_eco2,power_mw,342.685
+pbs_core_eco2,setup_slack_ns,0.00733
+pbs_core_eco2,synth_cells,189782
+pbs_core_eco2,timed_endpoints,142218
+pbs_core_eco2,wire_length_um,1.60137e+06

@@ -77,6 +77,6 @@ Results
 Run r28 (*Release run of 1.2*, in ``runs/``) built releases 1.0 and 1.1 in an empty folder and
 this ECO on release 1.1: 1,105 cells added (555 logic, 78 flops, 55 scan buffers, 417 repair),
 557 removed, none resized or moved, 1,650 nets routed again, 0 router violations, setup +0.5 ps
-and hold +7.3 ps at FF in the flow's timing. Every own check passed, and 28 checks of the
-sign-off command passed under ``signoff/pbs_core_eco2.toml``; its routing check had not ended
-when the run was stopped, so the ECO is not yet signed off.
+and hold +7.3 ps at FF in the flow's timing. Run r29 (*Whole sign-off of release 1.2*) signed
+that layout off under ``signoff/pbs_core_eco2.toml``: SIGNOFF PASS with 30 checks, setup +7.3 ps
+at SS, hold +5.5 ps at FF, IR drop 2.72% at most, 342.7 mW at TT, and every own check passed.

@@ -10,30 +10,32 @@ adopt. The die carries 32 copies.
 ![pbs_core after ECO 2, routing and fill](doc/images/pbs_core_eco2_routed.png)
 
 *pbs_core of release 1.2 after ECO 2, routing and fill, drawn from the ECO's layout of run r28
-(`runs/r28_release_1_2.rst`), commit 4a64948: the accumulator banks at the west ends of the
-north and south edges, the key banks along the north edge, the FFT-domain accumulators at the
-east under the MAC band, the delay lines in the middle, the digit buffers and tables on the
-south edge. The supply wires are not drawn. The ECOs' cells lie among the released ones and do
-not show at this scale; the pictures of releases 1.0 (run r25) and 1.1 (run r26) are
-`doc/images/pbs_core_routed.png` and `doc/images/pbs_core_eco1_routed.png`.*
+(`runs/r28_release_1_2.rst`), commit 4a64948, the layout that run r29 signed off: the
+accumulator banks at the west ends of the north and south edges, the key banks along the north
+edge, the FFT-domain accumulators at the east under the MAC band, the delay lines in the middle,
+the digit buffers and tables on the south edge. The supply wires are not drawn. The ECOs' cells
+lie among the released ones and do not show at this scale; the pictures of releases 1.0 (run
+r25) and 1.1 (run r26) are `doc/images/pbs_core_routed.png` and
+`doc/images/pbs_core_eco1_routed.png`.*
 
 ## Status
 
-**Release 1.2 (ECO 2) is built but not yet signed off.** Its release run r28
-(`runs/r28_release_1_2.rst`) ran `make signoff` on commit 4a64948 under
-`signoff/pbs_core_eco2.toml`: 28 checks passed and one had nothing to judge (antenna), every
-own check that applies to the ECO's layout passed, and the command's `routing` check, with
-`levels`, `goals`, `faults` and `record`, had not ended when the session had to stop, 2 h 37 min
-into the run. The run was stopped there, so there is no verdict: the whole run must be made again
-on this layout (`make signoff`). The commits after 4a64948 add documents and the correction of a
-figure in the ECO patch's JSON report, which no stage reads.
+**Release 1.2 (ECO 2) is commit 3b62464, signed off.** Run r29
+(`runs/r29_release_1_2_signoff.rst`) ran `make signoff` on 3b62464 under
+`signoff/pbs_core_eco2.toml` and gave **SIGNOFF PASS**: 30 checks passed and antenna, levels,
+faults and record had nothing to judge; every own check that applies to the ECO's layout passed
+beside it. The layout is the one that run r28 (`runs/r28_release_1_2.rst`) built from an empty
+folder; r28's own sign-off had been stopped before its routing check ended. The figures below are
+from run r29 unless a row says otherwise; the commit after 3b62464 adds the run's record and
+documents.
 
-**Release 1.1 is commit 86506b6** and stays the signed-off release: run r26 gave SIGNOFF PASS with
-30 checks. **Release 1.0 is commit 1458ac1**, signed off by run r25 (29 checks). `make
-signoff-1.1` and `make signoff-1.0` sign them off again; their views are in `views/1.1` and
-`views/1.0`. In run r28 release 1.0 was rebuilt in an empty folder (its final DEF equal to runs
-r25 and r26, its committed views passing `rebuilt`) and ECO 1 on it, whose final DEF, netlist,
-SPEF and GDS stayed unchanged through every change of the flow library's ECO scripts.
+**Release 1.1 is commit 86506b6**, signed off by run r26 (30 checks), and **release 1.0 is commit
+1458ac1**, signed off by run r25 (29 checks). `make signoff-1.1` and `make signoff-1.0` sign them
+off again; their views are in `views/1.1` and `views/1.0`. In run r28 release 1.0 was rebuilt in
+an empty folder (its final DEF equal to runs r25 and r26, its committed views passing `rebuilt`)
+and ECO 1 on it, whose final DEF, netlist, SPEF and GDS stayed unchanged through every change of
+the flow library's ECO scripts; in run r29 release 1.1's views, built in that folder, passed
+`rebuilt`.
 
 **Release 1.2 is release 1.1 with ECO 2** (`eco/eco2/README.rst`), which repairs three defects
 of release 1.1: after both resets at their minimum lengths the core now has `ENABLE` 0 and
@@ -51,8 +53,6 @@ share of the final layout (the table below).
 
 Open, in `signoff/pending` with figures and causes:
 
-- **Whole sign-off of release 1.2**: the routing check and the checks after it did not end in
-  run r28 (above).
 - **Mutant survivors**: under each of the three configurations the mutant check passes its bars
   (26 of 30 and 14 of 20) with the same six mutants surviving. The project's proofs in
   `make formal` and `make eco-formal` answer five of them (two under stated assumptions) and an
@@ -66,7 +66,11 @@ Weaknesses that no check closes:
 - The ECO's structural patch rebuilds whole cones: ECO 2 changes a single term of the register
   channel's `take`, and the 32 bits of its read answer and the 32 `KEY_ERRORS` bits are rebuilt
   with it, so it adds 1,105 cells and removes 557.
-- ECO 2's new flops load leaves of the `core_clk` tree; the flow's setup margin at SS is +0.5 ps.
+- ECO 2's new flops load leaves of the `core_clk` tree; the flow's setup margin at SS is +0.5 ps
+  (sign-off's +7.3 ps).
+- Hold at FF is +5.5 ps in sign-off (a shift path inside a transform lane), against the flow's
+  +7.3 ps and release 1.1's +10.4 ps; flat timing with a top level has been seen to lose 4 to
+  6 ps of hold inside a block on this kit, and no such timing has been run.
 - The scan chains must stay within one flop of each other, so chains that run far from the
   changed units take new flops; their shift wires reach 368 um (release 1.1), with buffers.
 - `reset_ports` forces a flop inside the core, which the sign-off bench does not allow, so it
@@ -83,32 +87,32 @@ Weaknesses that no check closes:
 - Power and IR drop rest on the macros' typical-only views, so they are estimates.
 
 Not run: flat timing with a top level (none exists yet), the DRC deck beyond the windows that
-the command samples, toggle coverage on the patched RTL, a CI rehearsal of the head, and the
-global-route correlation and stage margins on the ECOs' layouts, which judge stages that an ECO
-does not run.
+the command samples, toggle coverage on the patched RTL, a CI rehearsal of the head (the landing
+CI run of 3b62464 passed), and the global-route correlation and stage margins on the ECOs'
+layouts, which judge stages that an ECO does not run.
 
-Targets of release 1.2 from run r28 (`runs/r28_release_1_2.rst`), `make signoff` on 4a64948 under `signoff/pbs_core_eco2.toml`, stopped before its routing check ended; release 1.1's are from run r26 and release 1.0's are in `runs/r25_release.rst`. "passed" marks a sign-off check of run r28 that passed, which signs nothing off while the run has no verdict.
+Targets of release 1.2 from run r29 (`runs/r29_release_1_2_signoff.rst`), `make signoff` on 3b62464 under `signoff/pbs_core_eco2.toml` (SIGNOFF PASS), on the layout and ECO figures of run r28; release 1.1's are from run r26 and release 1.0's are in `runs/r25_release.rst`.
 
-| target | specification | measured, release 1.2 | release 1.1 (r26) | state |
+| target | specification | measured, release 1.2 (r29) | release 1.1 (r26) | state |
 | --- | --- | --- | --- | --- |
 | cycles per external product | 1,536 | 1,536 (bench `workload`) | 1,536 | met |
 | step latency | under 4,000 cycles | 3,372 (bench `workload`) | 3,372 | met |
-| setup at SS, 5% OCV, 22 ps uncertainty | 740.7 ps, both modes | +0.5 ps in the flow; sign-off timing passed, its figure not recorded, since the stopped run wrote no report | +10.0 ps | passed |
-| hold at SS and FF, 8 ps uncertainty | no violation | +7.3 ps at FF in the flow; sign-off timing passed, its figure not recorded, since the stopped run wrote no report | +10.4 ps | passed |
-| slew, capacitance, fanout | Liberty limits | none over (sign-off electrical check) | none over | passed |
-| router violations, DRC, LVS | none | 0 router violations; the DRC deck and LVS pass; the sign-off routing check had not ended | all pass | open |
-| static IR drop | at most 3% per rail, fed at the bumps | sign-off `ir` passed; figures not recorded, since the stopped run wrote no report | 2.41% VDD, 2.72% VSS | passed |
-| power | stated | sign-off `power` passed; figure not recorded, since the stopped run wrote no report | 342.2 mW | open |
+| setup at SS, 5% OCV, 22 ps uncertainty | 740.7 ps, both modes | +7.3 ps (sign-off; +0.5 ps in the flow) | +10.0 ps | met |
+| hold at SS and FF, 8 ps uncertainty | no violation | +5.5 ps at FF (sign-off; +7.3 ps in the flow) | +10.4 ps | met |
+| slew, capacitance, fanout | Liberty limits | none over (sign-off electrical check) | none over | met |
+| router violations, DRC, LVS | none | 0 router violations; sign-off's routing (0 opens, shorts or rule violations), DRC deck and LVS pass | all pass | met |
+| static IR drop | at most 3% per rail, fed at the bumps | 2.42% VDD, 2.72% VSS (19.1 mV) | 2.41% VDD, 2.72% VSS | met |
+| power | stated | 342.7 mW on the workload at TT (175.9 mW in the macros) | 342.2 mW | stated |
 | SLVT cells | at most 25% of cells | 47,482 of 225,760 (21.03%, the flow's gate on the final layout) | 47,095 of 225,212 (20.91%) | met |
-| ECO: cells added, removed, resized, moved; nets routed again | at most 1,150 added, none moved (the configuration's goals) | 1,105 added, 557 removed, 0 resized, 0 moved, 1,650 nets routed again (the ECO stage); the `goals` check had not ended | 928, 267, 0, 0; 1,893 | open |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed cells | all seven items pass against release 1.1's layout | pass against 1.0 | passed |
-| cells | about 85,000 in the requirements; 190,000 planned (the specification's Planned size) | 189,822 synthesized from the patched RTL besides the macros, 225,760 in the ECO's layout | 188,993 and 225,212 | within the plan |
+| ECO: cells added, removed, resized, moved; nets routed again | at most 1,150 added, none moved (the configuration's goals) | 1,105 added, 557 removed, 0 resized, 0 moved; 2,963 nets routed again by sign-off's count (1,650 destroyed and routed by the ECO stage) | 928, 267, 0, 0; 1,893 | met |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed cells | all seven items pass against release 1.1's layout | pass against 1.0 | met |
+| cells | about 85,000 in the requirements; 190,000 planned (the specification's Planned size) | 189,782 synthesized (sign-off's count), 225,760 in the ECO's layout | 188,993 and 225,212 | within the plan |
 | die area | at most 93,700 um2 | 93,689 um2, the outline of release 1.0 | 93,689 um2 | met |
 | per-layer R and C against OpenRCX | within 5% | every layer within 2.7% (M6 C) | within 2.3% | met |
 | clock skew | reported | `core_clk` 34.5 ps at SS (331.2 to 365.7 ps), no untimed sink | 35.9 ps | reported |
 | equivalence, scan shift | proved, all 16 chains | the patched RTL to its synthesis and to the ECO's final netlist proved; sign-off's `equiv` and `rtl` pass; 16 chains pass | proved; 16 chains | met |
 | abstract, timing models, view SDCs | the top's M7 tracks open; within the integration notes' tolerances | the abstract equals release 1.0's; `check-abstract` passes in R0 and MY; `check-model` and `check-view-constraints` pass | the same | met |
-| testbench, coverage, mutants | pass in under 40 s, 90% lines and branches, bars | the twelve release runs (`min_reset` as patched) on the patched RTL and both netlists, `key_errors` and `key_order` pass; coverage passed with only the 129 unread twiddle arms left out (by the design's own bench alone 99.6% of lines and 99.0% of branches in an earlier function run of ECO 2); mutants passed, six survivors | 99.93% and 99.50% counted the same way | passed |
+| testbench, coverage, mutants | pass in under 40 s, 90% lines and branches, bars | the twelve release runs (`min_reset` as patched) on the patched RTL and both netlists, `key_errors` and `key_order` pass; 99.94% of lines and 99.51% of branches with only the 129 unread twiddle arms left out (99.6% and 99.0% by the design's own bench alone); mutants 27 of 30 and 17 of 20, six survivors | 99.93% and 99.50% counted the same way | met |
 | toggle coverage | reported | not measured on the patched RTL | not measured | reported for 1.0 |
 
 The arithmetic's known limitation, from the specification's error bound: the required 16-bit
@@ -147,8 +151,7 @@ GDS, applies ECO 1 and ECO 2 (`make eco2`), builds the ECO's views, and runs `si
 signoff/pbs_core_eco2.toml --record` at the flow's six threads with every own check that applies
 to the ECO's layout beside it; any miss fails it. `make signoff-1.1` and `make signoff-1.0` sign
 off the earlier releases as runs r26 and r25 did. All run outside CI; a whole run took about four
-hours in run r26, most of it the command's routing check, and run r28 was stopped after 2 h 37
-min with that check still running. `doc/flow.rst` lists the stages, the ECO's targets, their make targets
+hours in run r26 and 2 h 9 min in run r29, most of it the command's routing check. `doc/flow.rst` lists the stages, the ECO's targets, their make targets
 and the own checks.
 
 The views for chip integration are built with
