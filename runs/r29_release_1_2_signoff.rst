@@ -171,10 +171,19 @@ In the same folder, ``make ECO=eco1 eco-views`` built release 1.1's views from i
 and ``signoff run signoff/pbs_core_eco1.toml --only rebuilt`` (its own output folder) passed on
 them: 10 of 10 items equal to ``views/1.1``.
 
+CI rehearsal
+============
+
+After the record's first commit (c5e5599, which changes documents and ``runs/signoff.csv``
+only), ``.ci/run`` ran on a fresh clone with an empty build folder and an empty HOME, at 16:30:
+it passed in 2,091 s (``make ci``), with no miss. It built release 1.0, ECO 1 and ECO 2 again:
+the final DEFs of release 1.0 and of ECO 2 have the same SHA-256 as this build folder's
+(0b4656a48f0cec02... and f1a275dae696bd96...), so the signed-off layout rebuilds from the
+committed files byte for byte.
+
 Not run
 =======
 
-- A CI rehearsal of this commit; the landing CI run of 3b62464 passed in 2,513 s.
 - ``check-correlation`` and ``check-margins`` on the ECO's layout, which judge stages that the ECO
   does not run.
 - Flat timing with a top level. The block's hold margin at FF is 5.5 ps, at the lower end of the

@@ -35,7 +35,8 @@ off again; their views are in `views/1.1` and `views/1.0`. In run r28 release 1.
 an empty folder (its final DEF equal to runs r25 and r26, its committed views passing `rebuilt`)
 and ECO 1 on it, whose final DEF, netlist, SPEF and GDS stayed unchanged through every change of
 the flow library's ECO scripts; in run r29 release 1.1's views, built in that folder, passed
-`rebuilt`.
+`rebuilt`, and a CI rehearsal of c5e5599 from an empty folder passed and rebuilt release 1.2's
+final DEF byte for byte.
 
 **Release 1.2 is release 1.1 with ECO 2** (`eco/eco2/README.rst`), which repairs three defects
 of release 1.1: after both resets at their minimum lengths the core now has `ENABLE` 0 and
@@ -87,9 +88,8 @@ Weaknesses that no check closes:
 - Power and IR drop rest on the macros' typical-only views, so they are estimates.
 
 Not run: flat timing with a top level (none exists yet), the DRC deck beyond the windows that
-the command samples, toggle coverage on the patched RTL, a CI rehearsal of the head (the landing
-CI run of 3b62464 passed), and the global-route correlation and stage margins on the ECOs'
-layouts, which judge stages that an ECO does not run.
+the command samples, toggle coverage on the patched RTL, and the global-route correlation and
+stage margins on the ECOs' layouts, which judge stages that an ECO does not run.
 
 Targets of release 1.2 from run r29 (`runs/r29_release_1_2_signoff.rst`), `make signoff` on 3b62464 under `signoff/pbs_core_eco2.toml` (SIGNOFF PASS), on the layout and ECO figures of run r28; release 1.1's are from run r26 and release 1.0's are in `runs/r25_release.rst`.
 
