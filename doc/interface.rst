@@ -293,16 +293,16 @@ Release 1.2 changes no register. It keeps each key half's GGSW index and uses th
 (see *Credits*), takes the copy after a core reset as *Resets* describes, and gates the ports with
 the reset of the core's registers.
 
-``CTRL`` and ``STEPS`` are copied to the core together after each write to either, and both
-values come into force in the core on the same ``core_clk`` edge. The copy starts at the rising
-edge of ``apb_pclk`` that ends the write (``apb_pready`` sampled 1), or, if the handshake between
-the clocks is then busy with an earlier copy or a core register access, when that handshake ends.
-It carries the values that the two registers hold when it starts. With Ta the period of
-``apb_pclk``, Tc that of ``core_clk`` and m = floor(3 Tc / Ta) + 1, a written value is in force
-at most (4 + 2m) Ta + 3 Tc after the edge that ends its write. Ta must not be shorter than Tc. The worst case is a copy of the
-earlier values that starts on the edge at which the write is taken, so that the new values wait
-for the whole handshake of that copy. At the specification's clocks m = 1, and the bound is
-62.2 ns (84 cycles of ``core_clk``).
+``CTRL`` and ``STEPS`` are copied to the core together after each write to either, and both values
+come into force in the core on the same ``core_clk`` edge. The copy starts at the rising edge of
+``apb_pclk`` that ends the write (``apb_pready`` sampled 1), or, if the handshake between the clocks
+is then busy with an earlier copy or a core register access, when that handshake ends. It carries
+the values that the two registers hold when it starts. With Ta the period of ``apb_pclk``, Tc that
+of ``core_clk`` and m = floor(3 Tc / Ta) + 1, a written value is in force at most (4 + 2m) Ta + 3 Tc
+after the edge that ends its write. Ta must not be shorter than Tc. The worst case is a copy of the
+earlier values that starts on the edge at which the write is taken, so that the new values wait for
+the whole handshake of that copy. At the specification's clocks m = 1, and the bound is 62.2 ns (84
+cycles of ``core_clk``).
 
 A word with ``in_first`` accepted later than the bound takes the new ``STEPS``, and one accepted
 earlier takes the old or the new value. The batch in progress keeps its ``STEPS``.
@@ -344,14 +344,14 @@ it rises. For a pin first sampled low at rising edge k and first sampled high ag
 domain is in reset at edges k + 2 to j + 1 and runs again from edge j + 2. Core registers read over
 APB answer with ``apb_pslverr`` until the APB side has seen the core reset end, which takes up to
 three ``apb_pclk`` cycles after the core's own release, and the configuration is then copied to the
-core before any other core access completes. The core takes that copy only once the APB side has
-run five ``apb_pclk`` cycles out of reset after the core reset ended, so that an APB reset whose
-pin fell before the core reset ended takes effect first. When the two resets overlap, ``CTRL`` = 0 and ``STEPS`` =
-630 are therefore in force in the core after both, whatever either side held before. For the core reset, ``in_ready``, ``out_valid``,
-``key_credit`` and ``key_receiver_up`` are 0 from edge k + 1 to edge j + 2, so no transfer happens
-at edges k + 2 to j + 2. The clock of each domain must run during its reset. The minimum lengths
-cover the two synchronizer cycles, the clock gates' latch cycle and the handshake between the
-clocks.
+core before any other core access completes. The core takes that copy only once the APB side has run
+five ``apb_pclk`` cycles out of reset after the core reset ended, so that an APB reset whose pin
+fell before the core reset ended takes effect first. When the two resets overlap, ``CTRL`` = 0 and
+``STEPS`` = 630 are therefore in force in the core after both, whatever either side held before. For
+the core reset, ``in_ready``, ``out_valid``, ``key_credit`` and ``key_receiver_up`` are 0 from edge
+k + 1 to edge j + 2, so no transfer happens at edges k + 2 to j + 2. The clock of each domain must
+run during its reset. The minimum lengths cover the two synchronizer cycles, the clock gates' latch
+cycle and the handshake between the clocks.
 
 Order where requests meet
 =========================
